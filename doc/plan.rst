@@ -1,0 +1,272 @@
+Muphrid-FSE plan
+================
+
+Muphrid-FSE is one slice of a stuck-at fault simulation accelerator for ISO 26262 campaigns on full-scan gate
+netlists. A levelizing compiler streams 128-bit instructions to the slice over a valid/ready link, each with two
+three-input gates. The slice evaluates every gate for one good machine and 63 faulty machines, packed into 64-bit words,
+in each of four engines, and returns fault records over a 64-bit valid/ready link. At one instruction per cycle that is
+512 gate-lane evaluations per cycle. The chip holds eight slices, one per LPDDR5X-8533 x16 channel.
+
+The design is built in ASAP7 at a clock of 1.0667 GHz (937.5 ps). It has one top level, ``fse_top``, and four
+placements of one hardened partition, ``fse_engine`` (instances ``u_engine_0`` to ``u_engine_3``). The ports, packet
+and record formats and the rules seen at them are in the interface manual. This plan gives the structure, the
+floorplan, the clocking and the budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Copies
+     - Cells (estimate)
+     - SRAMs
+     - Macro
+   * - fse_engine
+     - 4
+     - 20,000 each
+     - 8 value banks
+     - fakeram_256x64, 16.72 x 42.0 um, 218 ps read
+   * - fse_top
+     - 1
+     - 13,000
+     - 2 fault-list banks
+     - fakeram7_2048x39, 20.33 x 166.6 um
+
+That is about 33,000 unique cells and 93,000 as placed, with 34 SRAMs. The lane count ``LANES`` is 64. The only other
+width with a matching macro is 32 (fakeram7_256x32), kept in reserve in case the engine came out far above its
+estimate. Both SRAM models have a single typical timing view, so every figure that rests on them is an estimate, and
+sign-off derates them by 10%.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - fse_link_in
+     - instruction input register, opcode and campaign checks, bank-rule check over three packets of history, error
+       records, packet number
+   * - fse_broadcast
+     - broadcast registers, one copy for each arm of the floorplan, driving ``bcast_*``
+   * - fse_fault_manager
+     - two ``fse_list_ram`` banks (even and odd fault index), list scanner with a prefetch queue, free-lane map
+       (4 x 64 bits), lane-load sideband ``load_*``, list updates, LIST_WRITE and LIST_READ, campaign end
+   * - fse_record_merge
+     - receive FIFO per engine behind the credit port, round-robin merge, result FIFO, result link
+   * - fse_status
+     - campaign counters and the registered ``status_*`` outputs
+   * - fse_reset
+     - registered ``rst_n``, pipelined to each engine
+
+Every accepted packet is broadcast to the engines, whatever its opcode, so that the top and the engines count packets
+alike. A record waits in its engine as a pending flag on its lane, so a burst of records or a stalled result link never
+holds the instruction link. The result FIFO keeps places for the link's own records (LIST_READ responses and error
+records), and ``instr_ready`` falls only around reset and when such records pile up behind a stalled result link.
+
+Engine
+------
+
+The engine pipeline advances in every cycle, and a cycle without a packet is a bubble.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - E0
+     - input registers at the port edge
+   * - E1
+     - decode, per-bank address, enable and write select, gate index against the 63 lane site registers
+   * - E2
+     - bank access at the SRAM clock edge
+   * - E3
+     - 218 ps read, 8:1 bank select into 384 operand flops
+   * - E4
+     - operand forcing, truth table per lane, output forcing, observe compare against lane 0, lane updates, result
+       into the bank write registers
+   * - E5
+     - bank write edge
+
+A result is written five edges after its packet enters E0 and can be read from the sixth, which meets the compiler's
+spacing of six packets with no bypass. With no bubbles the writes of packet i share the bank edge with the reads of
+packet i+3. Because the link can leave bubbles, writes are keyed to packets and not to cycles: a result waits in a write
+queue three packets deep, aligned by packet, and is written exactly at the bank edge of packet i+3. It is never written
+earlier, because the compiler may give its row to a net that packet i+1 or i+2 still reads.
+
+Each lane from 1 to 63 has a site register, its fault index, a pattern count, a kept pattern and six flags. Site
+registers are compared at E1, while forcing, detection and every change of the live flag happen at E4 in packet order.
+The lane rules are in the interface manual.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC clock
+     - Period
+     - Case analysis
+   * - func
+     - core_clk on clk
+     - 937.5 ps
+     - scan_en = 0
+   * - shift
+     - scan_clk on clk
+     - 10 ns
+     - scan_en = 1
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes. Setup is closed at SS (0.63 V, 100 C) and hold at SS
+and FF, with 5% derates early and late on cells and nets and 10% on the SRAMs. Port drivers are BUFx4_ASAP7_75t_L. LVT is
+the main flavour, SLVT is kept under 35% of cells, and flops and clock buffers are LVT. Every flop is a scan flop with at
+most a synchronous reset. Clock gates are the ICG cell behind ``fse_clock_gate``, with the test enable on ``scan_en`` and
+the level's reset ORed into the enable, so that a synchronous reset reaches gated registers. ``scan_en`` goes
+unregistered to the scan flops and the gates. It is left free in the flow's SDC so that shift paths get hold repair,
+while sign-off holds it by case analysis in each mode. There is one clock domain and no synchronizer.
+
+Clock budget
+~~~~~~~~~~~~
+
+The budget counts from the ``clk`` pin of the top, at SS and at FF with derates. The top's own sinks branch from the
+trunk that feeds the engines as late as the floorplan allows, so that the shared part is credited back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Target
+     - Limit
+   * - top tree to each engine ``clk`` pin
+     - 220 ps, all four within 15 ps
+     -
+   * - engine pin to engine sinks (flops and SRAM clock pins)
+     - 240 ps, within 25 ps
+     -
+   * - top tree to top sinks (flops and SRAM clock pins)
+     - 460 ps, within 40 ps
+     -
+   * - insertion, every sink
+     - 500 ps
+     - 595 ps
+   * - skew across both levels
+     - 80 ps
+     - 100 ps
+
+The engine sinks see 220 + 240 = 460 ps, the same as the top's sinks, so the targets leave 95 ps of insertion and 20 ps
+of skew for the derates and for the difference between the arms.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the level's own port registers, at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Input arrival
+     - Output required
+   * - fse_top
+     - instr_*, result_*
+     - 0 to 375 ps
+     - 375 ps
+   * - fse_top
+     - status_*
+     -
+     - 515 ps
+   * - fse_top
+     - scan ports, shift mode
+     - 0 to 2.5 ns
+     - 2.5 ns
+   * - fse_engine
+     - every port but clk
+     - 40 to 375 ps
+     - 40 to 375 ps
+
+Because every engine input and output is registered at the port edge, one abstract serves the four positions. The top
+closes its side of each engine port against the engine's Liberty view, and the flat run checks both. An engine input
+leaves the top's broadcast register at the same mean arrival as the engine's port register, so the top has 375 ps for
+clock-to-output and up to about 300 um of wire to the far arm, and the engine has 937.5 - 375 - 28 = 534.5 ps less its
+setup time inside. The minimum of 40 ps covers the 8 ps of hold uncertainty and up to 32 ps of skew between a top
+register and an engine register.
+
+Stage timing
+~~~~~~~~~~~~
+
+Three engine stages set the clock at SS with derates. Each must reach placed timing within 5% of the period (47 ps)
+before the flow goes on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Path
+     - Budget
+   * - E1
+     - input register to the bank address flops across the partition
+     - one cycle, mostly wire
+   * - E3
+     - 218 ps read derated to 240 ps, 8:1 select and wire to the operand flops
+     - 937.5 - 28 setup uncertainty, less the flop's setup
+   * - E4
+     - operand forcing, truth table, output forcing and write select back to the banks
+     - one cycle
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR drop is held within 3% per rail, shared out as 1.0% for the engine and 2.0% for the top, since the drops
+of the two levels add. For IR analysis each 256x64 SRAM draws 3 mW and each 2048x39 SRAM 4 mW, which is 24 mW of SRAM
+power in each engine and 8 mW in the top.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The engine is a rectangle of aspect up to 2:1, sized from 54% utilization of cells and macros at the first synthesis.
+The eight banks (8 x 702 = 5,618 um\ :sup:`2`) stand along the north edge in four mirrored pairs whose pin edges face
+each other across a pin channel, so that their read-data pins are nearest the operand registers in the band below.
+Lane registers and comparators lie between the port registers on the south edge and the operand band. All ports are on
+the south long edge with ``clk`` at its centre. The engine routes on M1 to M6, with its power pins on M6, and the top
+joins them with M7 straps. Engines are placed in R0 and MX only, because a FinFET block keeps its poly direction.
+
+Top
+~~~
+
+The top outline is an L. Its bounding rectangle is about 400 x 420 um, with the south-west quarter, about
+200 x 210 um, notched out for the memory controller and PHY. The clock enters at the inner corner of the notch, and the
+links sit on its two inner edges within 40 um of the corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant
+     - Content
+   * - west arm (north-west)
+     - engines 0 and 1, stacked, port edges facing across a 12 um channel that opens east into the elbow
+   * - elbow (north-east)
+     - top logic at the inner corner, the two fault-list SRAMs as a facing pair east of it (R180 and MX, address and
+       clock pins at the south end) with the scanner in their pin channel, status registers toward the north edge
+   * - south arm (south-east)
+     - engines 2 and 3, stacked, port edges facing across a 12 um channel reached through a 12 um strip along the
+       notch's east edge
+
+Engines 2 and 3 are the far arm, with about 100 um more wire to their ports and clock pins. Top signals route on M2 to
+M7 and may cross the engines on M7. M8 and M9 carry power only. Plain channels between partitions are at most 12 um
+wide.
+
+Verification
+------------
+
+The interface manual and the reference model (a serial fault simulator with a test stream generator that obeys the
+bank and spacing rules) come before the RTL. Two Murphi models check the lane protocol between the fault manager and one
+engine, and the engine's bank pipeline with bubbles and the write queue. Each level has a self-checking testbench
+written from the interface manual. The top's workload run prints ``FIGURE instructions_per_cycle``, which must be at
+least 0.99, and ``FIGURE lane_evals_per_cycle``.

@@ -251,13 +251,15 @@ packets alike. A cycle without a packet is a bubble, and bubbles are not counted
 
 Each packet n has one bank edge, the SRAM clock edge at which its reads are made. At that edge the engine also makes the
 writes of packet n-3: the destinations of its valid slots. The six reads of packet n are the three operands of each
-valid slot. A packet breaks the bank rule when, at its edge, one bank gets two reads of different rows, a read and a
-write, or two writes. Reads of one row share the access. The three packets after a reset have no writes at their edges.
+valid slot, and reads of one row share the access. A GATE packet breaks the bank rule when its two valid slots write
+one bank, or when at its own edge its reads need two rows of one bank or a bank that packet n-3 writes. The error is
+charged to that packet, so only GATE packets can break the rule. The three packets after a reset have no writes at
+their edges.
 
 A result is therefore written exactly at the bank edge of the reads of packet n+3, however many bubbles lie between
 them, and never earlier. Packets n+1 and n+2 read the old contents of the destination row, and packet n+4 and later read
-the new value. The compiler spaces a gate and its readers at least six packets apart, and may give a row to a new net as
-soon as its last reader has been sent.
+the new value. The compiler spaces a gate and its readers at least six packets apart. It may give a row to the
+destination of packet i once the last reader of the old net is packet i+2 or earlier.
 
 Engine ports
 ------------

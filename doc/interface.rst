@@ -184,7 +184,8 @@ GATE packets of the levelized netlist and END, numbering the patterns 0 to P-1 a
 
 The top's scanner walks the fault list once, from index 0 to the fault count minus one (at most 4,095), and skips
 entries whose status is detected or undetected. Each remaining fault is loaded into a free lane of some engine over the
-load sideband. Which engine and lane take a fault is free. A lane runs its fault until it is dropped, and then sends one
+load sideband, in index order. Which engine and lane take a fault is free. A lane is loaded again at the earliest in the
+cycle after its record has been sent. A lane runs its fault until it is dropped, and then sends one
 fault record. The top writes the record's entry into the list, forwards the record on the result link with the engine
 number, and frees the lane.
 
@@ -307,6 +308,23 @@ The record port is a credit port. The engine may raise rec_valid in cycle t only
 and each such cycle is a transfer, whatever the top does in cycle t. A pending lane sends one record a cycle, lowest lane
 first.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Engine latency, no bubbles
+     - Cycles
+   * - packet on bcast in cycle t to its bank edge (reads)
+     - the edge that ends cycle t+2
+   * - packet on bcast in cycle t to its bank write
+     - the edge that ends cycle t+5; a packet on bcast in cycle t+4 or later reads the new value
+   * - drop of a lane at E4 (packet on bcast in cycle t) to rec_valid
+     - cycle t+6 at the earliest
+   * - CONFIG on bcast to the new ``P``
+     - taken when the CONFIG passes E1
+
+After a reset every lane is clean, ``P`` is 0 (65,536) and the current pattern is 0. Unknown opcodes act as NOP in the
+engine and still count as packets. A load into lane 0 is ignored.
+
 Top ports
 ---------
 
@@ -358,14 +376,16 @@ Top ports
      - 1, 36, 36
      - scan; bits 8e+i are chain i of engine e, bits 32 to 35 the top's own chains
 
-All top outputs come from registers. ``result_data`` holds while ``result_valid`` is high and ``result_ready`` low.
+All top outputs come from registers. Once ``result_valid`` is high it stays high, with ``result_data`` unchanged, until
+the record is taken.
 
 Instruction link flow
 ~~~~~~~~~~~~~~~~~~~~~
 
-``instr_ready`` is low while ``rst_n`` is low and for at most 8 cycles after it rises. Otherwise it falls only when a
-LIST_READ or an error packet cannot be given a place in the result FIFO, which can happen only when the result link has
-been stalled. Fault records never hold the instruction link: they wait as pending lanes in their engines, and the result
+``instr_ready`` and ``result_valid`` are low from the third cycle with ``rst_n`` low, since ``rst_n`` is registered at
+the port. If R is the first cycle with ``rst_n`` high again, ``instr_ready`` may be low in cycles R to R+7 and is high
+from R+8. Otherwise it falls only when a LIST_READ or an error packet cannot be given a place in the result FIFO,
+which can happen only when the result link has been stalled. Fault records never hold the instruction link: they wait as pending lanes in their engines, and the result
 FIFO keeps places for the link's own records. With ``result_ready`` high and no reset, the slice accepts one packet in
 every cycle.
 
@@ -419,7 +439,9 @@ Reset
 is free, every pipeline, write queue and FIFO is empty, the bank rule's history and the packet number are cleared, and
 the status outputs are zero. The fault list keeps its contents, so a campaign cut by a reset can be run again from the
 same list. No port takes a transfer while the logic behind it is in reset: ``instr_ready`` and ``result_valid`` are low,
-and an engine ignores ``bcast_valid`` and ``load_valid`` while ``rst_n`` is low and sends no record. An engine takes a
+and an engine ignores ``bcast_valid`` and ``load_valid`` while ``rst_n`` is low. An engine's ``rec_valid`` is low from
+the first edge at which ``rst_n`` is low, and a record in the first cycle of a reset is dropped by the top, whose receive
+side is in reset in the same cycle. An engine takes a
 packet or load presented in the first cycle in which ``rst_n`` is high.
 
 Scan

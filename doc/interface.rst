@@ -389,6 +389,37 @@ which can happen only when the result link has been stalled. Fault records never
 FIFO keeps places for the link's own records. With ``result_ready`` high and no reset, the slice accepts one packet in
 every cycle.
 
+Latencies
+~~~~~~~~~
+
+Cycle t is the cycle of the transfer, with empty FIFOs and no other record competing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - packet accepted
+     - the packet at every engine's ``bcast`` port
+     - t+3
+   * - record on an engine's ``rec_valid``
+     - ``result_valid`` with it
+     - t+5
+   * - LIST_READ or error packet accepted
+     - its record on ``result_valid``
+     - t+7
+   * - BEGIN or error packet accepted
+     - ``status_pattern`` or ``status_error`` updated
+     - t+3
+   * - CONFIG start with a fault count of 0
+     - ``status_busy`` high, then ``status_done`` high
+     - t+3, t+4
+
+A fault count above 4,096 is taken as 4,096. ``status_done`` rises only once every record of the campaign has left on
+the result link, so a stalled result link delays the end of a campaign. CONFIG without start, outside a campaign, sets
+``P`` and the fault count for the next start.
+
 Order of results
 ~~~~~~~~~~~~~~~~
 

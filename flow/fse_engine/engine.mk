@@ -1,0 +1,41 @@
+ENGINE_WORK := $(CURDIR)/build/fse_engine
+ENGINE_RESULTS := $(ENGINE_WORK)/results/asap7/fse_engine/base
+ENGINE_CORES ?= 8
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
+ENGINE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/fse_engine/config.mk \
+	WORK_HOME=$(ENGINE_WORK) \
+	NUM_CORES=$(ENGINE_CORES) \
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
+
+.PHONY: engine-synth engine-floorplan engine-place engine-check engine-early engine-paths engine-picture
+
+engine-synth:
+	$(ENGINE_ORFS) synth
+
+engine-floorplan:
+	$(ENGINE_ORFS) floorplan
+
+engine-place:
+	$(ENGINE_ORFS) place
+
+# floorplan and scan targets, then constraints, placement and supplies
+engine-check: engine-place
+	CHECK_ODB=$(ENGINE_RESULTS)/3_place.odb CHECK_CONFIG=flow/fse_engine/config.mk \
+		openroad -no_init -exit flow/scripts/check_floorplan.tcl
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+		CHECK_SDC=$(CURDIR)/constraints/fse_engine.sdc
+
+engine-early: engine-place
+	$(SIGNOFF) run signoff/fse_engine.toml --early $(ENGINE_RESULTS)/3_place.odb --out build/signoff_early_engine
+
+early: engine-early
+
+# worst placed path of each stage that sets the clock, and the placement picture
+engine-paths: engine-place
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fse_engine/report_stages.tcl RUN_LOG_NAME_STEM=report_stages
+
+engine-picture: engine-place
+	PICTURE_ODB=$(ENGINE_RESULTS)/3_place.odb PICTURE_PNG=runs/fse_engine_placed.png \
+		openroad -no_init -exit flow/fse_engine/picture.tcl

@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is one run of a level's flow that decided something. Engine runs are built by
+``make engine-check`` at 8 threads, from synthesis through detailed placement. Their timing is
+the worst of the slow and fast corners at placement, with ideal clocks, 5% derates and the
+specification's uncertainties, from the flow's constraints (``scan_en`` free). Paths through a
+value bank rest on its typical-only view with a 10% derate, so they are estimates. Hold is
+reported before the clock tree, which repairs it, except for the clock tree run, whose figures
+are after the tree and before repair. Overflow comes from a global route of the
+placed database outside the flow, and no run has been routed in detail yet, so there is no DRC
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `fse_engine 01 <fse_engine_01_synthesis.rst>`_
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 4,232
+   * - `fse_engine 02 <fse_engine_02_pins.rst>`_
+     - detailed placement, check failed
+     - +58.3
+     - 0
+     - -12.5
+     - not run
+     - not run
+     - 4,772
+   * - `fse_engine 03 <fse_engine_03_supply_pins.rst>`_
+     - detailed placement, check failed
+     - +73.3
+     - 0
+     - -12.3
+     - not run
+     - not run
+     - 4,768
+   * - `fse_engine 04 <fse_engine_04_placed.rst>`_
+     - detailed placement
+     - +46.3
+     - 0
+     - -12.1
+     - 0
+     - not run
+     - 4,772
+   * - `fse_engine 06 <fse_engine_06_repair_supplies.rst>`_
+     - detailed placement
+     - +46.3
+     - 0
+     - -12.1
+     - 0
+     - not run
+     - 4,772
+   * - `fse_engine 07 <fse_engine_07_clock_tree.rst>`_
+     - clock tree, failed in hold repair
+     - -147.8
+     - -3,707.6
+     - -103.1
+     - not run
+     - not run
+     - 4,772
+
+Both checks of the placed engine were seen to fail on a spoiled copy of its database
+(`fse_engine 05 <fse_engine_05_check_fault.rst>`_).
+
+The picture ``fse_engine_placed.png`` is generated from the placed database of
+fse_engine 06 by ``make engine-picture`` (flow/fse_engine/picture.tcl). It shows the eight
+banks along the north edge with their pin edges dark, the flops coloured by unit (port
+registers red, pipeline orange, bank control blue, operands green, write queue purple, lane file
+olive, record port magenta), other cells grey and the ports black on the south edge.

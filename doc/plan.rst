@@ -233,7 +233,15 @@ Engine
 The engine is a rectangle of aspect up to 2:1, sized from 54% utilization of cells and macros at the first synthesis.
 The eight banks (8 x 702 = 5,618 um\ :sup:`2`) stand along the north edge in four mirrored pairs whose pin edges face
 each other across a pin channel, so that their read-data pins are nearest the operand registers in the band below.
-Lane registers and comparators lie between the port registers on the south edge and the operand band. All ports are on
+Lane registers and comparators lie between the port registers on the south edge and the operand band.
+
+The first synthesis (run fse_engine 01) gave 4,231.7 um\ :sup:`2` of cells. With the banks that is 9,849.6
+um\ :sup:`2`, so 54% utilization needs a core of 18,240 um\ :sup:`2`. The core's north edge, where the banks stand
+flush, is kept on a multiple of 2.16 um so that the banks' M4 pins land on the 0.048 um track pitch of 0.27 um rows. A
+core of 358 rows (96.66 um) by 188.676 um gives 18,237 um\ :sup:`2` and 54.0%. The die adds 0.27 um on the west, east
+and north sides, so that no rail end becomes a pin, and 0.54 um on the south side, where the ports are. The die is
+189.216 x 97.47 um, an aspect of 1.94. Banks 2k are mirrored (MY) and banks 2k+1 are in R0, with a 13.7 um pin channel
+inside each pair, and neighbouring pairs stand back to back. All ports are on
 the south long edge with ``clk`` at its centre. The engine routes on M1 to M6, with its power pins on M6, and the top
 joins them with M7 straps. Engines are placed in R0 and MX only, because a FinFET block keeps its poly direction.
 

@@ -70,6 +70,38 @@ count.
      - not run
      - not run
      - 4,772
+   * - `fse_top 01 <fse_top_01_outline.rst>`_
+     - detailed route, scratch netlist
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     - 452
+   * - `fse_top 03 <fse_top_03_scan_enable.rst>`_, before
+     - detailed placement
+     - -192.6
+     - -85,051.5
+     - not read
+     - not run
+     - not run
+     - not read
+   * - `fse_top 03 <fse_top_03_scan_enable.rst>`_, after
+     - detailed placement
+     - -3.8
+     - -3.8
+     - -0.4
+     - not run
+     - not run
+     - not read
+   * - `fse_top 04 <fse_top_04_placed.rst>`_
+     - detailed placement
+     - +33.2
+     - 0
+     - -0.5
+     - 0
+     - not run
+     - 2,357
 
 Both checks of the placed engine were seen to fail on a spoiled copy of its database
 (`fse_engine 05 <fse_engine_05_check_fault.rst>`_).
@@ -79,3 +111,13 @@ fse_engine 06 by ``make engine-picture`` (flow/fse_engine/picture.tcl). It shows
 banks along the north edge with their pin edges dark, the flops coloured by unit (port
 registers red, pipeline orange, bank control blue, operands green, write queue purple, lane file
 olive, record port magenta), other cells grey and the ports black on the south edge.
+
+Top runs are built by ``make top-place top-report`` at 4 threads, from synthesis through detailed
+placement, against views of the engine's placed database (`fse_top 02 <fse_top_02_engine_view.rst>`_).
+Their timing is read the same way, and it also rests on the engine's abstract and the fault-list
+banks' typical-only view, so it is an estimate. fse_top 01 placed and routed a scratch netlist
+against a scratch abstract of the engine to try the L outline, so its timing is not judged.
+
+The picture ``fse_top_placed.png`` is generated from the placed database of fse_top 04 by
+``make top-picture`` (flow/fse_top/picture.tcl). It shows the engines blue, the fault-list banks
+green, flops yellow, buffers and inverters light blue, other cells orange and the ports red.

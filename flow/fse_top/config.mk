@@ -1,0 +1,52 @@
+export DESIGN_NAME = fse_top
+export DESIGN_NICKNAME = fse_top
+export PLATFORM = asap7
+
+TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+# engine views, written by top.mk under the build
+ENGINE_VIEWS ?= $(WORK_HOME)/engine
+
+# synthesis, with the engine a hardened block known by its views
+ENGINE_FILES = $(wildcard $(PROJECT_ROOT)/rtl/fse_engine*.sv $(PROJECT_ROOT)/rtl/fse_lane*.sv \
+                          $(PROJECT_ROOT)/rtl/fse_value_bank.sv)
+export VERILOG_FILES ?= $(filter-out $(ENGINE_FILES),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/fse_top.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE :=
+
+# hardened engine and fault-list banks
+export ADDITIONAL_LEFS = $(ENGINE_VIEWS)/fse_engine.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+export ADDITIONAL_LIBS = $(ENGINE_VIEWS)/fse_engine_slow.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(ENGINE_VIEWS)/fse_engine_slow.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(ENGINE_VIEWS)/fse_engine_fast.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+
+# floorplan, with DIE_AREA and CORE_AREA as the L that outline.tcl sizes from the engine
+TOP_OUTLINE ?= $(WORK_HOME)/outline.mk
+include $(TOP_OUTLINE)
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/check_grid.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.54
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

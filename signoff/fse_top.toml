@@ -1,0 +1,37 @@
+include = "signoff/fse_top.limits.toml"
+design = "design.json"
+
+[vars]
+engine = "build/fse_engine/results/asap7/fse_engine/base"
+views = "build/fse_top/engine"
+
+[files]
+synth = "build/fse_top/results/asap7/fse_top/base/1_2_yosys.v"
+odb = "build/fse_top/results/asap7/fse_top/base/6_final.odb"
+gds = "build/fse_top/results/asap7/fse_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fse_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fse_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fse_engine"
+lef = "$views/fse_engine.lef"
+gds = "$engine/6_final.gds"
+lib = { slow = "$views/fse_engine_slow.lib", typical = "$views/fse_engine_typical.lib", fast = "$views/fse_engine_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and their chains stitched in the layout, at the top and in each engine, while the RTL drives scan_out low"

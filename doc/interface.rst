@@ -244,6 +244,11 @@ compare. A detection is a live lane whose result, after forcing, differs from la
 A load that lands after a BEGIN passed E1, and whose lane is not clean or whose gate index is behind E1, goes live at
 the next BEGIN. The top loads only free lanes.
 
+A load lands at a clock edge. The packet in E1 in the cycle before that edge is compared against the old site
+registers, and the load's gate index is compared with the gate count after that packet. The go-live mark rides the
+first packet of any opcode that passes E1 after the edge. A BEGIN that passes E4 in the cycle before the edge sees the
+lane as it was before the load, so a load that lands in that cycle waits for the next BEGIN.
+
 Bank rule and write timing
 --------------------------
 

@@ -37,7 +37,8 @@ rules of the interface manual and the engine section of the plan.
      - Fault list with a pending flag per entry in two banks by index parity, scanner with one read in flight, a
        prefetch queue of two faults, free-lane map, and a sideband of two registers (the top's and the engine's).
    * - Record merge
-     - Receive FIFO, list update (before any scanner read of the same bank), and the lane freed in the map.
+     - Receive FIFO and list update (before any scanner read of the same bank). The map frees a lane in the cycle its
+       record arrives, so that the lane is loaded again as early as the interface manual allows.
 
 A load reaches the lane registers at the end of the cycle in which it sits in the engine's load register. The packet
 at E1 in that cycle is compared against the old site registers, and the go-live test uses the gate count after that
@@ -63,7 +64,7 @@ packet.
    * - Prefetch queue
      - 2
    * - Receive FIFO
-     - 1 place (see below)
+     - 2 places (see below)
 
 Detections are chosen freely, so the model keeps ghost state for each load: the patterns that detected the fault, the
 patterns that it ran in full (site forced and END reached while live), and whether it has gone live.
@@ -91,9 +92,10 @@ patterns that it ran in full (site forced and END reached while live), and wheth
        liveness). ``status_done`` rises only when every lane is free, no go-live mark waits, and every fault below the
        count is out of the pending state.
 
-The cover points are a BEGIN that carries a lane which has dropped since E1, a go-live mark on the last GATE, a
-detection after the wrap in a lane with a kept pattern, an END that reports a kept pattern above 0, a load that lands
-in a lane which ran the current pattern, a full receive FIFO, and both lanes pending at once.
+The cover points are a BEGIN that carries a lane which has dropped since E1, a load that reaches that lane in the
+cycle in which the BEGIN is at E4, a go-live mark on the last GATE, a detection after the wrap in a lane with a kept
+pattern, an END that reports a kept pattern above 0, a load that lands in a lane which ran the current pattern, a full
+receive FIFO, and both lanes pending at once.
 
 Bank model
 ----------
@@ -142,14 +144,15 @@ Results
      - 6 s
      - no error, every cover hit
    * - lane.m
-     - 1,728,590
-     - 4,773,836
-     - 102 s
+     - 2,553,904
+     - 8,893,004
+     - 99 s
      - no error, every cover hit, liveness proved
 
 Neither model found a counterexample to a rule as the interface manual states it. The BEGIN that still carries a
 lane which went live at a mark and dropped (design review, row S2) is reached, and the test of the armed flag at E4
-keeps it from going live again.
+keeps it from going live again. With the earliest reload, the next load of that lane can reach it in the very cycle in
+which the BEGIN is at E4, and the rule holds only because the BEGIN sees the armed flag as it was before that load.
 
 Each property was seen to fail on a copy of the model with one rule broken. The copies are not kept. The number of
 states before the first failure varies from run to run on two threads.
@@ -163,52 +166,55 @@ states before the first failure varies from run to run on two threads.
      - States
    * - BEGIN makes live every lane of its set that is not live
      - lane goes live twice for one load
-     - 189,571
+     - 197,677
    * - BEGIN makes live every armed lane, carried or not
      - live lane forced by a compare made before its load
-     - 39,248
+     - 41,870
    * - every detection drops the lane at once
      - record does not give the lowest detecting pattern
-     - 253,074
+     - 143,085
    * - BEGIN 0 does not set wrapped
      - record does not give the lowest detecting pattern
-     - 970,260
+     - 923,500
    * - go-live mark without the clean test, at the load and at E4
      - lane goes live over values forced earlier in the pattern
-     - 1,146,324
+     - 864,888
    * - go-live mark for a gate index one behind E1
      - END counts a pattern the lane was not live for
-     - 141,920
+     - 148,832
    * - load into a lane that the map holds busy
      - load into a lane that is not free
-     - 24,882
+     - 26,732
+   * - BEGIN at E4 sees a load of the same cycle
+     - live lane forced by a compare made before its load
+     - 398,303
    * - prefetch queue keeps its head after a load
      - fault loaded twice (with that check removed, a fault in two lanes)
-     - 1,966
+     - 1,947
    * - scanner reads without room in the queue
      - prefetch queue overflow
-     - 2,988
+     - 2,624
    * - ``rec_ready`` from the FIFO count alone
      - receive FIFO overflow
-     - 90,053
+     - 555,566
    * - ``rec_ready`` counts only the credit of the last cycle
      - receive FIFO overflow
-     - 269,144
+     - 1,090,176
    * - done with a list read in flight
      - done with work left
-     - 130
+     - 138
    * - BEGIN makes no lane live
      - liveness of campaign end
-     - 1,641,424
+     - 2,344,500
    * - result written as it leaves E4, keyed to cycles
      - read does not return the latest write of packet m-4 or older
-     - 875
+     - 941
    * - packet without a write leaves no queue entry
      - write queue empty at a bank edge (with that check relaxed, a read and a write in one bank)
-     - 1,802
+     - 4,528
    * - bank edge skips an empty entry
      - write queue overflow
-     - 46
+     - 170
 
 Decisions and findings
 ----------------------
@@ -227,6 +233,8 @@ manual.
 * The scanner has passed the count only when no list read is in flight. Without this, done rises with a fault still
   on its way to the prefetch queue.
 * A record write always goes first, and the scanner waits only when its read is in the same list bank.
+* A BEGIN at E4 tests the armed flags as they were before any load of the same cycle. A BEGIN that sees such a load
+  makes it live over GATE packets that were compared before it.
 * With no bubbles, the result that leaves E4 at an edge is written at that same edge, so the queue holds results from
   the edge at which they leave E4.
 
@@ -235,12 +243,9 @@ The models also showed the following, and the manual was left as it is.
 * The clean test when the load lands is not needed, since the test at E4 is enough. A lane that ran pattern p and is
   reloaded while BEGIN p+1 is between E1 and E4 is not clean at the load, so it waits for the BEGIN after that,
   although BEGIN p+1 makes it clean before its first GATE. With the mark taken on the gate index alone the model
-  still passes (1,580,380 states), and such a lane goes live in pattern p+1.
+  still passes (2,230,964 states), and such a lane goes live in pattern p+1.
 * Because the map marks a lane busy when its load is sent, every lane free already implies that no load is in flight.
   The model passes with that term taken out of the done condition.
-* From a drop at E4 to a new load in the same lane the model takes five cycles (record, FIFO, map, two sideband
-  registers), while a BEGIN needs three from E1 to E4. The model still passes with the loop cut to three cycles (map
-  freed when the record is sent, one sideband register, 2,538,532 states).
 * Writing the head of the write queue at an idle edge before the bank edge of packet n+3 changes no read, because
   packets n+1 and n+2 have already read. Only the check that the write comes at the edge of packet n+3 fails. The
   engine keeps the manual's rule.
@@ -274,6 +279,14 @@ bench. Cycles are counted at E1, with one packet per cycle unless bubbles are na
    * - kept_at_end
      - As wrap_after_kept, with no detection after the wrap.
      - One record at the END of pattern 0, detected at pattern 1.
+   * - reload_at_begin_e4
+     - Fault count 2, both sites in the first GATE packet, both lanes clean. Fault 0 reaches lane 1 while BEGIN 0 is
+       between E1 and E4, so it goes live at a mark on GATE 0. BEGIN 0, GATE 0, GATE 1, END and BEGIN 1 back to back
+       with a detection at GATE 0, so that BEGIN 1 is at E1 in the cycle GATE 0 is at E4. ``rec_ready`` is high, and
+       fault 1 is sent to lane 1 with ``load_valid`` in the cycle after ``rec_valid``, so that it reaches the lane in
+       the cycle BEGIN 1 is at E4.
+     - Fault 1 does not go live at BEGIN 1 and is not forced in pattern 1. It goes live at the next BEGIN 0, and its
+       record gives its lowest detecting pattern.
    * - two_drops_one_end
      - Both lanes live with no detection until the END of their last pattern, ``rec_ready`` toggling every cycle.
      - Two records, lane 1 first, each sent two cycles after a cycle with ``rec_ready`` high, none lost or repeated.
@@ -281,9 +294,8 @@ bench. Cycles are counted at E1, with one packet per cycle unless bubbles are na
 What the models leave out
 -------------------------
 
-* The plan's receive FIFO holds three records, but two lanes can fill only two places, so no credit rule could
-  overflow a FIFO of three. The model keeps the credit rule and gives the FIFO one place, which two lanes can
-  overflow.
+* The receive FIFO holds three records in the top, but a campaign of three faults sends only three records, so no
+  credit rule could overflow three places. The model keeps the credit rule and gives the FIFO two places.
 * With three faults the scanner has read the whole list before the first record is written, so the model never sees
   the scanner wait for a record write.
 * The model holds one engine. The others appear only as sideband cycles not given to it and as cycles in which the

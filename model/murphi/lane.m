@@ -4,9 +4,9 @@ const
   PATTERNS: 2;
   GATES: 2;
   QUEUE_DEPTH: 2;
-  -- the receive fifo holds three records in the engine, but two lanes can overflow only one place,
-  -- so the model runs the same credit rule at a depth of one
-  FIFO_DEPTH: 1;
+  -- the receive fifo holds three records in the top, but the three faults of the model can overflow
+  -- only two places, so the model runs the same credit rule at a depth of two
+  FIFO_DEPTH: 2;
 
 type
   lane_t: 1..LANES;
@@ -61,7 +61,6 @@ type
   end;
 
   record_t: record
-    lane: lane_t;
     fault: fault_t;
   end;
 
@@ -101,16 +100,20 @@ var
   sent: array [fault_t] of boolean;
 
 function member(set: set_t; index: 0..FAULTS-1): boolean;
-var
-  rest: set_t;
 begin
-  rest := set;
-  for i: 1..FAULTS-1 do
-    if i <= index then
-      rest := rest / 2;
+  return ((set >> index) & 1) = 1;
+end;
+
+function sending_lane(): lane_choice_t;
+begin
+  if rec_ready_2 then
+    for l: lane_t do
+      if lanes[l].pending then
+        return l;
+      end;
     end;
   end;
-  return rest % 2 = 1;
+  return 0;
 end;
 
 function free(l: lane_t): boolean;
@@ -208,13 +211,21 @@ begin
   packet.kind := bubble;
 end;
 
-procedure start(count: scan_t; skipped: set_t; late_sites: set_t; stale_count: counter_t; unclean: lane_set_t);
+procedure start(count: scan_t; skipped: set_t; late_sites: set_t; stale_count: counter_t; unclean: lane_set_t;
+                after_reset: boolean);
 begin
   stream_pattern := 0;
   stream_position := 0;
 
   gate_counter := stale_count;
-  undefine current;
+
+  -- the pattern left by an earlier campaign is undefined, so that any use of it before BEGIN 0 reaches E4 fails
+  if after_reset then
+    current := 0;
+  else
+    undefine current;
+  end;
+
   for l: lane_t do
     waiting_mark[l] := false;
     lanes[l].clean := !member(unclean, l - 1);
@@ -260,7 +271,7 @@ end;
 ruleset count: scan_t; skipped: set_t; late_sites: set_t do
   startstate "campaign after reset"
   begin
-    start(count, skipped, late_sites, 0, 0);
+    start(count, skipped, late_sites, 0, 0, true);
   end;
 end;
 
@@ -268,26 +279,26 @@ end;
 ruleset late_sites: set_t; stale_count: counter_t; unclean: lane_set_t do
   startstate "campaign after an earlier one"
   begin
-    start(FAULTS, 0, late_sites, stale_count, unclean);
+    start(FAULTS, 0, late_sites, stale_count, unclean, false);
   end;
 end;
 
 ruleset enter: boolean; detecting: lane_set_t; load_lane: lane_choice_t; drain: boolean do
   rule "cycle"
     !done
-    & (forall l: lane_t do member(detecting, l - 1) -> can_detect(l) end)
-    & (load_lane = 0 | (queue_count > 0 & !busy[load_lane]))
     & (!drain | fifo_count > 0)
+    & (load_lane = 0 | (queue_count > 0 & (!busy[load_lane] | sending_lane() = load_lane)))
+    & (detecting = 0 | forall l: lane_t do member(detecting, l - 1) -> can_detect(l) end)
   ==>
   var
     entering: packet_t;
     counter_next: counter_t;
     landing: load_t;
     landing_mark: boolean;
-    sending: boolean;
+    sender: lane_choice_t;
     head: record_t;
     ready_now: boolean;
-    credits: 0..3;
+    credits: 0..FIFO_DEPTH+2;
   begin
     -- packet passes E1
     clear_packet(entering);
@@ -328,25 +339,26 @@ ruleset enter: boolean; detecting: lane_set_t; load_lane: lane_choice_t; drain: 
     if landing.valid then
       landing_mark := lanes[landing.lane].clean & site_of[landing.fault] >= counter_next;
       cover "load behind a pattern that the lane ran" !lanes[landing.lane].clean & site_of[landing.fault] >= counter_next;
+      cover "load lands as a begin that carries its lane reaches E4" pipe[4].kind = begin_packet & pipe[4].carried[landing.lane];
     end;
 
     -- record port
-    sending := false;
-    if rec_ready_2 then
-      for l: lane_t do
-        if !sending & lanes[l].pending then
-          sending := true;
-          assert record_correct(l) "record does not give the lowest detecting pattern";
-          assert !sent[lanes[l].fault] "second record for one fault";
-          assert entry_pending[lanes[l].fault] "record for a fault that was not pending";
-          sent[lanes[l].fault] := true;
-          assert fifo_count < FIFO_DEPTH "receive fifo overflow";
-          fifo[fifo_count].lane := l;
-          fifo[fifo_count].fault := lanes[l].fault;
-          fifo_count := fifo_count + 1;
-          clear_lane(l);
-        end;
+    sender := sending_lane();
+    if sender != 0 then
+      alias fault: lanes[sender].fault do
+        assert record_correct(sender) "record does not give the lowest detecting pattern";
+        assert !sent[fault] "second record for one fault";
+        assert entry_pending[fault] "record for a fault that was not pending";
+        sent[fault] := true;
+        assert fifo_count < FIFO_DEPTH "receive fifo overflow";
+        fifo[fifo_count].fault := fault;
+        fifo_count := fifo_count + 1;
       end;
+      clear_lane(sender);
+
+      -- the top may load the lane again in the next cycle
+      assert busy[sender] "record from a lane that the top holds free";
+      busy[sender] := false;
     end;
 
     -- packet passes E4
@@ -446,7 +458,7 @@ ruleset enter: boolean; detecting: lane_set_t; load_lane: lane_choice_t; drain: 
 
     -- credit for the record port
     credits := fifo_count;
-    if sending then
+    if sender != 0 then
       credits := credits - 1;
     end;
     if rec_ready_1 then
@@ -481,10 +493,8 @@ ruleset enter: boolean; detecting: lane_set_t; load_lane: lane_choice_t; drain: 
       end;
       fifo_count := fifo_count - 1;
       undefine fifo[fifo_count];
-      assert busy[head.lane] "record for a lane that the top holds free";
       assert entry_pending[head.fault] "second list update for one fault";
       entry_pending[head.fault] := false;
-      busy[head.lane] := false;
     end;
 
     -- scanner reads the next entry

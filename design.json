@@ -47,7 +47,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 17,
     "plusargs": [
       "+test=workload",
       "+test=directed",
@@ -55,6 +55,8 @@
       "+test=fault_counts +seed=3",
       "+test=stall +seed=4",
       "+test=reset +seed=5",
+      "+test=last_gate +seed=6",
+      "+test=end_count +seed=7",
       "+test=cases +cases=basic,errors,slot_gaps,row_reuse +bubbles=20 +ready=random",
       "+test=cases +cases=counts_0,counts_1,counts_2,counts_4096,counts_last_only",
       "+test=cases +cases=refill_first_detect,reset_restart +ready=toggle"

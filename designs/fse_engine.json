@@ -45,6 +45,7 @@
       "+test=random_credit +seed=3",
       "+test=directed",
       "+test=reset +seed=5",
+      "+test=end_count +seed=6",
       "+test=cases +cases=basic,errors,slot_gaps,row_reuse +bubbles=20",
       "+test=cases +cases=counts_0,counts_1,counts_2,counts_4096,counts_last_only +ready=random",
       "+test=cases +cases=refill_first_detect,reset_restart,workload_short +ready=toggle"

@@ -95,6 +95,8 @@ module fse_engine_tb;
   int special_distance_at[int];
   int special_fault = 0;
   int deadline[LANES];
+  int record_due = 0;
+  int ends_sent = 0;
 
   function automatic void fail(string reason);
     failures++;
@@ -164,11 +166,15 @@ module fse_engine_tb;
     lane_fault[lane] = -1;
     lane_free_from[lane] = cycle + 1 + rng.below(3);
     if (deadline[lane] != 0 && cycle > deadline[lane])
-      fail($sformatf("lane %0d, loaded clean ahead of its site, gave its record %0d cycles late", lane,
-                     cycle - deadline[lane]));
+      fail($sformatf("lane %0d gave its record %0d cycles after it was due", lane, cycle - deadline[lane]));
     deadline[lane] = 0;
     reported[fault] = 1;
     records++;
+  endfunction
+
+  function automatic void count_end();
+    if (bcast_data[127:124] == OP_END)
+      ends_sent++;
   endfunction
 
   function automatic packet_t random_packet();
@@ -225,12 +231,17 @@ module fse_engine_tb;
         fault = send_fault.pop_front();
         bcast_valid = 1;
         bcast_data = send_queue.pop_front();
-        if (lane > 0)
+        count_end();
+        if (lane > 0) begin
           drive_load(lane, fault);
+          if (record_due > 0)
+            deadline[lane] = cycle + record_due;
+        end
       end else if (repeat_on && !(bubble_percent > 0 && rng.chance(bubble_percent))) begin
         bcast_valid = 1;
         bcast_data = active.stream[stream_index];
         gap_left = active.gap[stream_index];
+        count_end();
         if (special_lane_at.exists(stream_index)) begin
           int lane;
           int distance;
@@ -507,6 +518,84 @@ module fse_engine_tb;
     wait_cycles(8);
   endtask
 
+  // P = 1 and sites past the last gate, with every lane loaded once beside each packet of a six-packet pattern,
+  // so that some loads carry their go-live mark on the END itself and must drop at that END
+  task automatic end_mark_sweep();
+    fse_netlist netlist = new();
+    fse_campaign campaign = new("end_mark");
+    int length;
+    int groups;
+    int fault = 0;
+    int start;
+
+    netlist.random_logic(rng, 4, 8, 0, 0, 50);
+    campaign.emit(netlist, rng, 1);
+    length = campaign.stream.size();
+    groups = (LANES - 2) / length + 1;
+    campaign.fault_count = length * (LANES - 1);
+    for (int i = 0; i < campaign.fault_count; i++)
+      campaign.list[i] = make_entry(i % 5 == 4 ? 16'hFFFF : campaign.gates + i % 5, i % 4, i % 3 == 0,
+                                    STATUS_PENDING, 0);
+    campaign.make_expect();
+    check_stream(campaign);
+    active = campaign;
+    records = 0;
+    record_lanes.delete();
+    start = cycle;
+
+    send(config_packet(1, campaign.fault_count, 1));
+    for (int round = 0; round < length; round++)
+      for (int group = 0; group < groups; group++)
+        for (int k = 0; k < length; k++) begin
+          int lane = group * length + 1 + (k - round + length) % length;
+          if (lane < LANES) begin
+            send(campaign.stream[k], lane, fault);
+            fault++;
+          end else begin
+            send(campaign.stream[k]);
+          end
+        end
+    for (int k = 0; k < 2 * length; k++)
+      send(campaign.stream[k % length]);
+
+    // a lane marked on the END goes live and drops there, so no record may take longer than two patterns
+    record_due = 2 * length + 24;
+    while ((send_queue.size() > 0 || records < fault) && cycle - start < 8 * length * (groups * length + 4))
+      @(negedge clk);
+    record_due = 0;
+    if (records != fault)
+      fail($sformatf("end_mark: %0d of %0d records", records, fault));
+    if (!lanes_empty())
+      fail("end_mark: a lane still holds a fault after the sweep");
+    wait_cycles(8);
+    $display("end_mark: %0d loads beside each of %0d packets, %0d cycles", fault / length, length, cycle - start);
+  endtask
+
+  // bare END packets take the engine's END count to just below 32,768 and then 65,536, and a campaign of eight
+  // patterns runs across each of those ENDs, mostly with faults that only the END count can drop
+  task automatic end_count_wrap();
+    int targets[2] = '{32768, 65536};
+
+    foreach (targets[t]) begin
+      fse_netlist netlist = new();
+      fse_campaign campaign = new($sformatf("across_%0d", targets[t]));
+      netlist.random_logic(rng, 10, 8, 5, 3, 25);
+      campaign.emit(netlist, rng, 8);
+      campaign.random_faults(rng, 200, 5, 5, 40);
+      campaign.make_expect();
+      check_stream(campaign);
+
+      while (ends_sent + send_queue.size() < targets[t] - 4)
+        send(end_packet());
+      while (send_queue.size() > 0)
+        @(negedge clk);
+      wait_cycles(8);
+      if (ends_sent != targets[t] - 4)
+        fail($sformatf("%0d END packets sent before campaign %s", ends_sent, campaign.name));
+      run_campaign(campaign);
+    end
+  endtask
+
   initial begin
     fse_campaign campaign;
 
@@ -567,6 +656,10 @@ module fse_engine_tb;
         clean_lane_sweep(campaign, netlist.body.size());
       end
       "reset": reset_tests();
+      "end_count": begin
+        end_mark_sweep();
+        end_count_wrap();
+      end
       "cases": begin
         string names[$];
         split_names(case_list, names);

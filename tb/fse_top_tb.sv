@@ -8,6 +8,7 @@ module fse_top_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_LOW = 3;
   localparam int RESET_CYCLES = 8;
+  localparam int TURNOVER_GAP = 600;
 
   logic clk = 0;
   logic rst_n = 0;
@@ -90,6 +91,7 @@ module fse_top_tb;
   bit started = 0;
   int high_run = 0;
   int packet_number = 0;
+  int ends_accepted = 0;
   int errors_since_reset = 0;
   int last_begin = 0;
   fse_bank_rule bank = new();
@@ -253,6 +255,8 @@ module fse_top_tb;
     end
     if (measuring && running && opcode == OP_BEGIN && !in_phase)
       in_phase = 1;
+    if (opcode == OP_END)
+      ends_accepted++;
     packet_number++;
   endfunction
 
@@ -556,6 +560,7 @@ module fse_top_tb;
     running = 0;
     in_phase = 0;
     packet_number = 0;
+    ends_accepted = 0;
     errors_since_reset = 0;
     last_begin = 0;
     bank.clear();
@@ -813,6 +818,62 @@ module fse_top_tb;
     inject.push_back(unknown_packet(9, 124'h1234));
   endtask
 
+  // P = 1 with a long gap before the last GATE packet, in which the records of the previous pattern leave and
+  // every lane of every engine is loaded again. Most faults sit in that packet, so their lanes go live on its
+  // mark after the next BEGIN has taken them at E1, and the rest sit in the first packet and wait for that BEGIN.
+  task automatic last_gate_turnover();
+    fse_netlist netlist = new();
+    bit [10:0] spare = net(7, SPARE_ROW);
+    bit [10:0] one = net(0, 1);
+    bit [10:0] zero = net(1, 1);
+
+    void'(netlist.add_gate(make_slot(1, 1, 8'hFF, spare, spare, spare, one),
+                           make_slot(1, 1, 8'h00, spare, spare, spare, zero)));
+    repeat (5)
+      netlist.add_nop();
+    netlist.add_nop(TURNOVER_GAP);
+    void'(netlist.add_gate(make_slot(1, 1, TRUTH_BUF, one, one, one, net(2, 1)),
+                           make_slot(1, 1, TRUTH_BUF, zero, zero, zero, net(3, 1))));
+
+    for (int round = 0; round < 2; round++) begin
+      fse_campaign campaign = new($sformatf("last_gate_%0d", round));
+      campaign.emit(netlist, rng, 1);
+      campaign.fault_count = FAULTS;
+      for (int i = 0; i < campaign.fault_count; i++)
+        case (rng.below(16))
+          0, 1, 2: campaign.list[i] = make_entry(0, PIN_OUT, 0, STATUS_PENDING, 0);
+          3, 4: campaign.list[i] = make_entry(1, PIN_OUT, 1, STATUS_PENDING, 0);
+          5, 6, 7: campaign.list[i] = make_entry(2, PIN_OUT, 0, STATUS_PENDING, 0);
+          8, 9: campaign.list[i] = make_entry(2, PIN_A, 0, STATUS_PENDING, 0);
+          10, 11, 12: campaign.list[i] = make_entry(3, PIN_OUT, 1, STATUS_PENDING, 0);
+          13, 14: campaign.list[i] = make_entry(3, PIN_A, 1, STATUS_PENDING, 0);
+          default: campaign.list[i] = make_entry(rng.below(6), rng.below(4), rng.below(2),
+                                                 rng.chance(20) ? STATUS_ACTIVE : STATUS_PENDING, 0);
+        endcase
+      campaign.make_expect();
+      campaign.make_setup();
+      check_stream(campaign);
+      run_campaign(campaign, campaign.setup);
+      read_list(campaign);
+    end
+    check_status_after_stream();
+  endtask
+
+  // bare END packets bring the END count of every engine to just below 32,768, and a campaign of eight patterns,
+  // mostly with faults that only the END count can drop, runs across that END
+  task automatic end_count_crossing();
+    fse_campaign campaign = random_campaign("across_32768", 10, 8, 300, 40);
+
+    while (ends_accepted + send_queue.size() < 32768 - 4)
+      send(end_packet());
+    wait_sent();
+    if (ends_accepted != 32768 - 4)
+      fail($sformatf("%0d END packets accepted before campaign %s", ends_accepted, campaign.name));
+    run_campaign(campaign, campaign.setup);
+    read_list(campaign);
+    check_status_after_stream();
+  endtask
+
   initial begin
     fse_campaign campaign;
 
@@ -934,6 +995,8 @@ module fse_top_tb;
         stalled_link_records(1);
         check_status_after_stream();
       end
+      "last_gate": last_gate_turnover();
+      "end_count": end_count_crossing();
       "reset": begin
         packet_t restart[$];
         fse_campaign idle_lanes;

@@ -1,0 +1,99 @@
+Verification
+============
+
+The slice is verified against the interface manual at three levels: a reference model and its generated cases, two
+self-checking testbenches written from the manual, and two Murphi models of the protocols (see the protocol models
+document). The project's own scripts cover what the sign-off command does not measure.
+
+Reference model and cases
+-------------------------
+
+``model/fse_model.py`` is a serial stuck-at fault simulator that gives each fault's lowest detecting pattern, and
+models the bank rule per edge and the link's error records. ``model/fse_stream.py`` generates levelized netlists and
+compiles them under the bank rule and the six-packet spacing, with row reuse. ``model/gen_cases.py`` writes the 13
+cases in ``tests/cases`` from fixed seeds, and ``make cases-check`` fails if they differ from the committed files.
+``make test-model`` runs the model's self-test (37 checks).
+
+Testbenches
+-----------
+
+Both benches run in Verilator through ``signoff run --only design,bench,coverage,mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Runs
+     - Covers
+   * - ``fse_engine_tb``
+     - workload, toggle, random_credit, directed, reset, end_count, three case runs
+     - every generated case with the bench as fault manager, rec_ready toggling and random, review findings R1 to R4
+       and S2 on all 63 lanes, reset at minimum length from random traffic, go-live marks on every packet position
+   * - ``fse_top_tb``
+     - workload, directed, backpressure, fault_counts, stall, reset, last_gate, end_count, three case runs
+     - every generated case, review findings R1, R6, R8 to R10, R13, S1, S2 and S4 to S6, LIST_READ of the whole list after
+       each campaign, reset at minimum length, first access after reset
+
+Figures of the last runs (commit 19b84ca): the top's workload run gives 1.000 instructions per cycle (also on short
+patterns), 419.1 lane evaluations per cycle and a lane occupancy of 0.947. Line and branch coverage is 100% at both
+levels. The fixed mutant draw catches 30 of 30 and 19 of 20 control mutants at the engine, and 30 of 30 and 18 of 20 at
+the top.
+
+Known weaknesses
+----------------
+
+These survivors are listed as found, with the reason where one is known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - Mutant
+     - Status
+   * - engine and top, fixed draw
+     - reset term of the clock-gate enables of the E2 and E4 data registers and of the site-gate register
+     - no port can see them: the registers behind those gates are written before every use, and their valid or live
+       flags reset separately
+   * - engine, seed 2
+     - bit 6 of bank 6's row address stuck at 0
+     - a real gap: no case uses rows 64 and above except as a spare row. It needs a directed test of rows r and r+64 in
+       each bank.
+   * - top, seed 2 (25 of 30, below the bar of 26)
+     - reset terms of the E3 and lane-file E2 gate enables
+     - believed unobservable, not proved
+   * - top, seed 2
+     - the fault manager's round-robin update inverted
+     - changes only which engine takes a fault, which the manual leaves free
+   * - top, seed 2
+     - a go-live mark lost when a bubble follows the load
+     - the lane waits for the next BEGIN and gives the same record later; the top bench does not check per-lane timing
+   * - top, seed 2
+     - clean-flag logic inverted in one lane, count_one inverted in go_live & count_one in one lane
+     - not analysed yet; the second needs a top-level END-mark sweep with P = 2
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``make xcheck``
+     - four-state Icarus run of both levels, on the RTL and on the synthesized netlists: no control output unknown
+       after reset
+   * - ``make scan-sim``
+     - scan shift through every chain of both levels, the engines' netlists inside the top's
+   * - ``make flat-timing``
+     - flat timing across both levels with each level's SPEF, setup and hold at SS and FF in both modes, clock insertion
+       and skew, and the clock budget table
+   * - ``make area-checks``
+     - hold-buffer area, SLVT share and utilization of a level's final layout
+   * - ``make clock-slew``
+     - clock-path slew at every tree pin, needed only if an SDC limits it (none does)
+   * - ``make engine-check``
+     - the placed engine and the flow's settings held to the floorplan and scan targets
+   * - ``make model``
+     - the Murphi models, outside CI
+
+Each script was seen to fail once on a spoiled copy of its input.

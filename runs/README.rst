@@ -1,15 +1,16 @@
 Runs
 ====
 
-Each row is one run of a level's flow that decided something. Engine runs are built by
-``make engine-check`` at 8 threads, from synthesis through detailed placement. Their timing is
-the worst of the slow and fast corners at placement, with ideal clocks, 5% derates and the
-specification's uncertainties, from the flow's constraints (``scan_en`` free). Paths through a
-value bank rest on its typical-only view with a 10% derate, so they are estimates. Hold is
-reported before the clock tree, which repairs it, except for the clock tree run, whose figures
-are after the tree and before repair. Overflow comes from a global route of the
-placed database outside the flow, and no run has been routed in detail yet, so there is no DRC
-count.
+Each row is one run of a level's flow that decided something. Engine runs up to fse_engine 07
+are built by ``make engine-check`` at 8 threads, from synthesis through detailed placement. Their
+timing is the worst of the slow and fast corners at placement, with ideal clocks, 5% derates and
+the specification's uncertainties, from the flow's constraints (``scan_en`` free). Paths through
+a value bank rest on its typical-only view with a 10% derate, so they are estimates. Hold is
+reported before the clock tree, which repairs it, except for the clock tree runs that failed in
+hold repair, whose figures are after the tree and before repair. Overflow comes from a global
+route of the placed database outside the flow. Later runs continue from the placed database with
+``make engine-cts``, ``make engine-route`` and ``make engine-final``, and their timing is the
+flow's own at the last stage reached. DRC counts the detailed router's violations.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +71,22 @@ count.
      - not run
      - not run
      - 4,772
+   * - `fse_engine 08 <fse_engine_08_balanced_tree.rst>`_
+     - clock tree, failed in hold repair
+     - -145.3
+     - -3,672.2
+     - -40.2
+     - not run
+     - not run
+     - not kept
+   * - `fse_engine 09 <fse_engine_09_clock_repair.rst>`_
+     - global route
+     - +0.4
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - 5,855
    * - `fse_top 01 <fse_top_01_outline.rst>`_
      - detailed route, scratch netlist
      - not judged

@@ -1,5 +1,6 @@
 include = "signoff/fse_engine.limits.toml"
 design = "designs/fse_engine.json"
+patience = 3                       # 36,000 cells after the tree and repair
 
 [files]
 synth = "build/fse_engine/results/asap7/fse_engine/base/1_2_yosys.v"

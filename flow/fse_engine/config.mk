@@ -45,9 +45,12 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(SHARED_FLOW_DIR)/connect_supplies.tcl
 
-# clock tree, with timing repair after the constraints are read again
+# clock tree: strong LVT buffers, no balancing against the clock gates, which the POST_CTS_TCL
+# hook does instead, then timing repair after the constraints are read again
 export CONSTRAINTS_SDC = $(SDC_FILE)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(SHARED_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(SHARED_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5

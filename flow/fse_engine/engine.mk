@@ -9,7 +9,8 @@ ENGINE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(ENGINE_CORES) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
-.PHONY: engine-synth engine-floorplan engine-place engine-check engine-early engine-paths engine-picture
+.PHONY: engine-synth engine-floorplan engine-place engine-check engine-early engine-paths engine-picture \
+	engine-cts engine-route engine-final engine-signoff engine-clock engine-routed-picture
 
 engine-synth:
 	$(ENGINE_ORFS) synth
@@ -19,6 +20,15 @@ engine-floorplan:
 
 engine-place:
 	$(ENGINE_ORFS) place
+
+engine-cts: engine-place
+	$(ENGINE_ORFS) cts
+
+engine-route: engine-cts
+	$(ENGINE_ORFS) route
+
+engine-final: engine-route
+	$(ENGINE_ORFS) finish
 
 # floorplan and scan targets, then constraints, placement and supplies
 engine-check: engine-place
@@ -39,3 +49,16 @@ engine-paths: engine-place
 engine-picture: engine-place
 	PICTURE_ODB=$(ENGINE_RESULTS)/3_place.odb PICTURE_PNG=runs/fse_engine_placed.png \
 		openroad -no_init -exit flow/fse_engine/picture.tcl
+
+# clock arrival by kind of sink and corner, from the extracted final layout
+engine-clock: engine-final
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fse_engine/report_clock.tcl RUN_LOG_NAME_STEM=report_clock \
+		REPORT_STAGE=6_final REPORT_SDC=$(CURDIR)/constraints/fse_engine.sdc
+
+engine-routed-picture: engine-final
+	PICTURE_ODB=$(ENGINE_RESULTS)/6_final.odb PICTURE_PNG=runs/fse_engine_routed.png \
+		openroad -no_init -exit flow/fse_engine/picture.tcl
+
+# whole sign-off of the routed engine
+engine-signoff: engine-final
+	$(SIGNOFF) run signoff/fse_engine.toml --out build/signoff/fse_engine

@@ -49,6 +49,9 @@ foreach inst [$block getInsts] {
     paint $edge [$box yMin] [expr {$edge + 2 * $scale}] [$box yMax] {40 60 90}
     continue
   }
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set color {170 170 170}
   foreach {unit unit_color} $units {
     if {[string match "${unit}.*" [$inst getName]]} {

@@ -26,3 +26,6 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 950 "cts_prepare: [llength $::macro_clock_pins] macro clock pins held off the tree"
+
+# The builder takes its dummy loads from any flavour, and clock cells stay LVT.
+set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}

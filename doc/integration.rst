@@ -57,3 +57,7 @@ Scan
 The slice has 36 scan chains. ``scan_in[8e+i]`` and ``scan_out[8e+i]`` are chain i of engine e, and bits 32 to 35 are
 the top's own chains. ``scan_en`` is unregistered and drives every scan flop's select and every clock gate's test
 enable.
+
+``scan_en`` must be held for at least ten cycles of ``clk`` after each change before the next capture or shift edge.
+The top's flow relies on this: because it leaves ``scan_en`` free so that shift paths get hold repair, it times
+``scan_en`` as a ten-cycle path. Sign-off holds it constant in each mode.

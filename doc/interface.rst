@@ -94,7 +94,8 @@ A gate slot has these fields, with bit numbers inside the slot.
 
 The gate's output in each lane is bit ``4a + 2b + c`` of the truth table, where a, b and c are that lane's operand
 values. Constants and pattern inputs are gates whose truth table is all zeros or all ones. A gate with fewer than three
-inputs repeats one of its operands.
+inputs repeats one of its operands. A constant gate may read any row, including one never written, and its result is
+still defined.
 
 Gate index
 ~~~~~~~~~~

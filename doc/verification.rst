@@ -56,8 +56,8 @@ These survivors are listed as found, with the reason where one is known.
        flags reset separately
    * - engine, seed 2
      - bit 6 of bank 6's row address stuck at 0
-     - a real gap: no case uses rows 64 and above except as a spare row. It needs a directed test of rows r and r+64 in
-       each bank.
+     - was a real gap; now caught by the directed run, which writes opposite values to rows r and r XOR 2\ :sup:`k` of
+       every bank for each row bit k and reads them back through observed gates
    * - top, seed 2 (25 of 30, below the bar of 26)
      - reset terms of the E3 and lane-file E2 gate enables
      - believed unobservable, not proved

@@ -596,6 +596,65 @@ module fse_engine_tb;
     end
   endtask
 
+  // rows r and r ^ (1 << k) of every bank, for each row bit k, hold opposite constants; these factors give 16
+  // distinct rows in each bank, none of them the spare row
+  function automatic int pair_row(int bank, int bit_index, int upper);
+    int row = ((37 * bit_index + 19 * bank + 1) & 8'hFF) & ~(1 << bit_index);
+    return upper ? row | (1 << bit_index) : row;
+  endfunction
+
+  function automatic bit pair_value(int bank, int bit_index, int upper);
+    return 1'(upper + bank + bit_index);
+  endfunction
+
+  // packet j touches only banks 2m and 2m + 1 with m = j mod 4, which keeps every read off the banks written
+  // three packets before, also across END and BEGIN; the 64 constant writes come first and each buffer reads its
+  // row 64 packets after the write
+  function automatic fse_netlist row_bit_logic();
+    fse_netlist netlist = new();
+
+    for (int phase = 0; phase < 2; phase++)
+      for (int j = 0; j < 64; j++) begin
+        slot_t slot[2];
+        for (int s = 0; s < 2; s++) begin
+          int bank = 2 * (j % 4) + s;
+          bit [10:0] target = net(bank, pair_row(bank, j / 8, j / 4 % 2));
+          bit [10:0] spare = net(bank, SPARE_ROW);
+          if (phase == 0)
+            slot[s] = make_slot(1, 0, {8{pair_value(bank, j / 8, j / 4 % 2)}}, spare, spare, spare, target);
+          else
+            slot[s] = make_slot(1, 1, TRUTH_BUF, target, target, target, spare);
+        end
+        void'(netlist.add_gate(slot[0], slot[1]));
+      end
+    return netlist;
+  endfunction
+
+  // operand a of each buffer stuck at 0 and at 1, so that exactly the faults opposite to the row's value detect
+  task automatic row_bit_test();
+    fse_netlist netlist = row_bit_logic();
+    fse_campaign campaign = new("row_bits");
+
+    campaign.emit(netlist, rng, 2);
+    for (int j = 0; j < 64; j++)
+      for (int s = 0; s < 2; s++)
+        for (int polarity = 0; polarity < 2; polarity++) begin
+          int gate = 2 * (64 + j) + s;
+          bit value = pair_value(2 * (j % 4) + s, j / 8, j / 4 % 2);
+          int status = value != polarity ? STATUS_DETECTED : STATUS_UNDETECTED;
+          campaign.list[campaign.fault_count] = make_entry(gate, 0, polarity, STATUS_PENDING, 0);
+          campaign.expected[campaign.fault_count] = make_entry(gate, 0, polarity, status, 0);
+          campaign.fault_count++;
+        end
+
+    campaign.reference();
+    if (campaign.differences() != 0)
+      fail($sformatf("row_bits: the bench's model differs from the stream's values in %0d faults",
+                     campaign.differences()));
+    check_stream(campaign);
+    run_campaign(campaign);
+  endtask
+
   initial begin
     fse_campaign campaign;
 
@@ -654,6 +713,7 @@ module fse_engine_tb;
         run_campaign(campaign);
         ready_mode = READY_TOGGLE;
         clean_lane_sweep(campaign, netlist.body.size());
+        row_bit_test();
       end
       "reset": reset_tests();
       "end_count": begin

@@ -87,6 +87,14 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - 0
      - not run
      - 5,855
+   * - `fse_engine 10 <fse_engine_10_detailed_route.rst>`_
+     - detailed route, stopped in its third pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,973 (router, at 90% of the pass)
+     - 5,855
    * - `fse_top 01 <fse_top_01_outline.rst>`_
      - detailed route, scratch netlist
      - not judged

@@ -40,7 +40,7 @@ export MACRO_ROWS_HALO_Y = 2.16
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/check_grid.tcl
-export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -28,11 +28,11 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# any other register would fall outside the chains
+# any other register but a macro would fall outside the chains
 set plain {}
 foreach cell [all_registers -edge_triggered -cells] {
   set master_name [get_property $cell ref_name]
-  if {![string match SDFH* $master_name] && ![string match fakeram* $master_name]} {
+  if {![string match SDFH* $master_name] && ![[[ord::get_db] findMaster $master_name] isBlock]} {
     lappend plain "[get_full_name $cell] ($master_name)"
   }
 }

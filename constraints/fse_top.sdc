@@ -19,6 +19,7 @@ if {[info exists scan_enable]} {
 } else {
   # The flow leaves scan_en free so that shift paths get hold repair. It only changes while the
   # tester shifts at 10 ns, so its setup is checked over ten cycles and its hold at the launch edge.
+  # The scan shift simulation asserts that no clock edge comes sooner after a change.
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
 }

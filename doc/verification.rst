@@ -83,7 +83,9 @@ Project scripts
      - four-state Icarus run of both levels, on the RTL and on the synthesized netlists: no control output unknown
        after reset
    * - ``make scan-sim``
-     - scan shift through every chain of both levels, the engines' netlists inside the top's
+     - scan shift through every chain of both levels, the engines' netlists inside the top's, then one capture edge
+       with an assertion that every clock edge comes at least ten core clock periods (9.375 ns) after a change of
+       ``scan_en``, the condition under which the top's flow times ``scan_en`` as a ten-cycle path
    * - ``make flat-timing``
      - flat timing across both levels with each level's SPEF, setup and hold at SS and FF in both modes, clock insertion
        and skew, and the clock budget table
@@ -96,4 +98,6 @@ Project scripts
    * - ``make model``
      - the Murphi models, outside CI
 
-Each script was seen to fail once on a spoiled copy of its input.
+Each script was seen to fail once on a spoiled copy of its input. For the ``scan_en`` assertion, ``make scan-sim
+SCAN_PLUSARGS=+scan_en_delay=5`` changes ``scan_en`` 5 ns after an edge instead of 0.1 ns, and both levels fail with
+``SCAN FAIL 2 clock edges too soon after a change of scan_en``.

@@ -28,8 +28,11 @@ xcheck:
 SCAN_ENGINE_ODB ?= $(call latest_layout,$(CHECKS_ENGINE_RESULTS))
 SCAN_TOP_ODB ?= $(call latest_layout,$(CHECKS_TOP_RESULTS))
 
+SCAN_PLUSARGS ?=
+
 scan-sim:
-	$(PYTHON) scripts/scan_sim.py --work $(CHECKS)/scan --engine-odb "$(SCAN_ENGINE_ODB)" --top-odb "$(SCAN_TOP_ODB)"
+	$(PYTHON) scripts/scan_sim.py --work $(CHECKS)/scan --engine-odb "$(SCAN_ENGINE_ODB)" --top-odb "$(SCAN_TOP_ODB)" \
+		$(foreach plusarg,$(SCAN_PLUSARGS),--plusarg=$(plusarg))
 
 # flat timing of the top with four engines, one corner and mode a session
 FLAT := $(CHECKS)/flat

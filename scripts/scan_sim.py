@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--top-odb", default="")
     parser.add_argument("--engine-netlist", default="", help="a netlist to use instead of writing one")
     parser.add_argument("--top-netlist", default="")
+    parser.add_argument("--plusarg", action="append", default=[], help="passed on to the simulation")
     arguments = parser.parse_args()
 
     work = arguments.work
@@ -102,7 +103,7 @@ def main():
                                   "-o", binary, "rtl/fse_pkg.sv"] + files + [cells] + srams
                                  + [ICG_MODEL, "tb/fse_scan_tb.sv"], os.path.join(work, f"{level}_scan.compile.log"))
         sim_log = os.path.join(work, f"{level}_scan.log")
-        problem = problem or run(["vvp", "-n", binary, f"+chains={chains}"], sim_log)
+        problem = problem or run(["vvp", "-n", binary, f"+chains={chains}"] + arguments.plusarg, sim_log)
         verdict = find_line(sim_log, r"SCAN (PASS|FAIL)") if os.path.isfile(sim_log) else ""
         if os.path.isfile(sim_log):
             with open(sim_log) as stream:

@@ -59,6 +59,26 @@ module fse_scan_tb #(
 
   always #5 clk = ~clk;
 
+  // The top's flow times scan_en as a ten-cycle path at the core clock, so no clock edge may come
+  // sooner than that after it changes.
+  localparam realtime SCAN_EN_SETTLE = 10 * 0.9375;
+  realtime scan_en_changed = -1000.0;
+  realtime scan_en_delay = 0.1;
+  int scan_en_violations = 0;
+
+  always @(scan_en) begin
+    if ($realtime > 0) begin
+      scan_en_changed = $realtime;
+    end
+  end
+
+  always @(posedge clk) begin
+    if ($realtime - scan_en_changed < SCAN_EN_SETTLE) begin
+      scan_en_violations++;
+      $error("SCAN FAIL clock edge %.3f ns after a change of scan_en", $realtime - scan_en_changed);
+    end
+  end
+
   // flush, a walking one, alternating bits, pairs, ones, then bits that differ between chains
   function automatic logic pattern(int chain, int step);
     logic [31:0] mixed;
@@ -139,6 +159,20 @@ module fse_scan_tb #(
     end
     if (failures != 0) begin
       $fatal(1, "SCAN FAIL %0d of %0d chains", failures, PORTS);
+    end
+
+    // one capture edge, with scan_en changed just after the edges around it
+    if ($value$plusargs("scan_en_delay=%f", scan_en_delay)) begin
+      $display("scan_en changes %.3f ns after an edge", scan_en_delay);
+    end
+    @(posedge clk);
+    #(scan_en_delay) scan_en = 0;
+    @(posedge clk);
+    #(scan_en_delay) scan_en = 1;
+    @(posedge clk);
+    @(posedge clk);
+    if (scan_en_violations != 0) begin
+      $fatal(1, "SCAN FAIL %0d clock edges too soon after a change of scan_en", scan_en_violations);
     end
     $display("SCAN PASS %0d chains, %0d shift cycles", PORTS, longest + PATTERN_LENGTH);
     $finish;

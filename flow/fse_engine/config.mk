@@ -51,6 +51,6 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(SHARED_FLOW_DIR)/cts_prepare.tcl
-export POST_CTS_TCL = $(SHARED_FLOW_DIR)/cts_repair.tcl
+export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5

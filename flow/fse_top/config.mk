@@ -2,6 +2,8 @@ export DESIGN_NAME = fse_top
 export DESIGN_NICKNAME = fse_top
 export PLATFORM = asap7
 
+export SKIP_REPORT_METRICS = 1
+
 TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
 
@@ -50,3 +52,17 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
+
+# clock tree: the builder clocks the top's own flops, while clock_tree.tcl gives the engines trunks
+# of their own and delays the top's tree to the engines' sinks
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+
+# layout of the routed engine
+ENGINE_GDS ?= $(PROJECT_ROOT)/build/fse_engine/results/asap7/fse_engine/base/6_final.gds
+export ADDITIONAL_GDS = $(ENGINE_GDS)

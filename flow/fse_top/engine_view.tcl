@@ -14,7 +14,11 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(ENGINE_ODB)
 read_sdc $::env(ENGINE_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ENGINE_SPEF)]} {
+  read_spef $::env(ENGINE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # A placed database has no clock tree yet, so its clock stays ideal with the 240 ps that the clock
 # budget allows from the engine's clk pin to its sinks.

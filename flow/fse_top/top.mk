@@ -3,9 +3,12 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/fse_top/base
 TOP_VIEWS := $(TOP_WORK)/engine
 TOP_CORES ?= 4
 
-# the engine as the top sees it: an abstract of its placed database
+# The engine as the top sees it: an abstract of its placed database through placement, which is
+# what ci builds, and of its routed one with its extracted parasitics from the clock tree on.
+TOP_ENGINE_STAGE ?= 3_place
 TOP_ENGINE_RESULTS ?= $(CURDIR)/build/fse_engine/results/asap7/fse_engine/base
-TOP_ENGINE_ODB ?= $(TOP_ENGINE_RESULTS)/3_place.odb
+TOP_ENGINE_ODB ?= $(TOP_ENGINE_RESULTS)/$(TOP_ENGINE_STAGE).odb
+TOP_ENGINE_SPEF = $(if $(filter 6_final,$(TOP_ENGINE_STAGE)),ENGINE_SPEF=$(TOP_ENGINE_RESULTS)/6_final.spef)
 
 # The platform overwrites DONT_USE_CELLS, so the flow gets it here. DFFHQx4 has no scan twin.
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -14,17 +17,21 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-early
+.PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-early \
+	top-cts top-route top-final top-routed-picture top-signoff
 
-$(TOP_ENGINE_ODB):
+$(TOP_ENGINE_RESULTS)/3_place.odb:
 	$(MAKE) engine-place
+
+$(TOP_ENGINE_RESULTS)/6_final.odb:
+	$(MAKE) engine-final
 
 $(TOP_VIEWS)/fse_engine.sdc: constraints/fse_engine.sdc
 	mkdir -p $(TOP_VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
 $(TOP_VIEWS)/fse_engine_%.lib: $(TOP_ENGINE_ODB) $(TOP_VIEWS)/fse_engine.sdc flow/fse_top/engine_view.tcl
-	ENGINE_ODB=$(TOP_ENGINE_ODB) ENGINE_SDC=$(TOP_VIEWS)/fse_engine.sdc VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) \
+	ENGINE_ODB=$(TOP_ENGINE_ODB) $(TOP_ENGINE_SPEF) ENGINE_SDC=$(TOP_VIEWS)/fse_engine.sdc VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) \
 		openroad -no_init -exit flow/fse_top/engine_view.tcl > $(TOP_VIEWS)/fse_engine_$*.log 2>&1
 
 $(TOP_VIEWS)/fse_engine.lef: $(TOP_VIEWS)/fse_engine_slow.lib
@@ -61,3 +68,20 @@ top-early: top-synth
 	$(SIGNOFF) run signoff/fse_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff_early_top
 
 early: top-early
+
+# From the clock tree on, the top needs the routed engine: make top-final TOP_ENGINE_STAGE=6_final
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
+
+top-routed-picture: top-final
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=runs/fse_top_routed.png \
+		openroad -no_init -exit flow/fse_top/picture.tcl
+
+top-signoff: top-final
+	$(SIGNOFF) run signoff/fse_top.toml --out build/signoff/fse_top

@@ -1,7 +1,3 @@
-unset_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
-set_dont_use $::env(DONT_USE_CELLS)
-
-source [file dirname [info script]]/cts_balance.tcl
 detailed_placement
 
 # Port delays now count from the tree's mean arrival, so the constraints are read again.

@@ -47,7 +47,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 17,
+    "seconds": 19,
     "plusargs": [
       "+test=workload",
       "+test=directed",
@@ -57,6 +57,7 @@
       "+test=reset +seed=5",
       "+test=last_gate +seed=6",
       "+test=end_count +seed=7",
+      "+test=lane_reuse +seed=8",
       "+test=cases +cases=basic,errors,slot_gaps,row_reuse +bubbles=20 +ready=random",
       "+test=cases +cases=counts_0,counts_1,counts_2,counts_4096,counts_last_only",
       "+test=cases +cases=refill_first_detect,reset_restart +ready=toggle"

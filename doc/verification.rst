@@ -28,16 +28,19 @@ Both benches run in Verilator through ``signoff run --only design,bench,coverage
    * - ``fse_engine_tb``
      - workload, toggle, random_credit, directed, reset, end_count, three case runs
      - every generated case with the bench as fault manager, rec_ready toggling and random, review findings R1 to R4
-       and S2 on all 63 lanes, reset at minimum length from random traffic, go-live marks on every packet position
+       and S2 on all 63 lanes, reset at minimum length from random traffic, go-live marks on every packet position,
+       loads two to four bubbles ahead of their packet
    * - ``fse_top_tb``
-     - workload, directed, backpressure, fault_counts, stall, reset, last_gate, end_count, three case runs
+     - workload, directed, backpressure, fault_counts, stall, reset, last_gate, end_count, lane_reuse, three case runs
      - every generated case, review findings R1, R6, R8 to R10, R13, S1, S2 and S4 to S6, LIST_READ of the whole list after
-       each campaign, reset at minimum length, first access after reset
+       each campaign, reset at minimum length, first access after reset, END marks on lanes loaded just before END
+       (P = 2), lanes dropped and reloaded within one pattern
 
-Figures of the last runs (commit 19b84ca): the top's workload run gives 1.000 instructions per cycle (also on short
-patterns), 419.1 lane evaluations per cycle and a lane occupancy of 0.947. Line and branch coverage is 100% at both
-levels. The fixed mutant draw catches 30 of 30 and 19 of 20 control mutants at the engine, and 30 of 30 and 18 of 20 at
-the top.
+Figures of the last runs: the top's workload run gives 1.000 instructions per cycle (also on short patterns), 419.1
+lane evaluations per cycle and a lane occupancy of 0.947. Line and branch coverage is 100% at both levels. The fixed
+mutant draw catches 30 of 30 and 19 of 20 control mutants at the engine, and 30 of 30 and 18 of 20 at the top. The draw
+with seed 2 catches 28 of 30 and 20 of 20 at the engine, and 26 of 30 and 20 of 20 at the top. All runs of a bench take
+3.7 s together at the engine and 18.6 s at the top.
 
 Known weaknesses
 ----------------
@@ -58,18 +61,34 @@ These survivors are listed as found, with the reason where one is known.
      - bit 6 of bank 6's row address stuck at 0
      - was a real gap; now caught by the directed run, which writes opposite values to rows r and r XOR 2\ :sup:`k` of
        every bank for each row bit k and reads them back through observed gates
-   * - top, seed 2 (25 of 30, below the bar of 26)
+   * - engine, seed 2
+     - test pin of the E2 clock gate inverted, which keeps the gate open, and the reset term of the site-gate enable
+     - not proved, but no port can see them. The E2 data registers feed only E3, which takes them at the edge after a
+       packet enters E2, so writing them at every edge changes nothing. The site register is written by every load
+       before its lane compares it.
+   * - top, seed 2
      - reset terms of the E3 and lane-file E2 gate enables
-     - believed unobservable, not proved
+     - not proved, but no port can see them. The registers behind those gates are read only under stage or lane flags
+       that reset, and every packet writes them before its flag is set.
    * - top, seed 2
      - the fault manager's round-robin update inverted
      - changes only which engine takes a fault, which the manual leaves free
    * - top, seed 2
      - a go-live mark lost when a bubble follows the load
-     - the lane waits for the next BEGIN and gives the same record later; the top bench does not check per-lane timing
+     - the lane waits for the next BEGIN and gives the same record later. The manual sets no bound on when the top
+       loads a fault, so the top bench cannot fail on the delay. The engine bench's directed run now presents loads
+       two to four bubbles ahead of their packets and holds each record to a deadline, which catches this mutant at
+       the engine (tried on a copy of the RTL with the mutant in one lane and in every lane).
    * - top, seed 2
-     - clean-flag logic inverted in one lane, count_one inverted in go_live & count_one in one lane
-     - not analysed yet; the second needs a top-level END-mark sweep with P = 2
+     - clean-flag logic inverted in one lane
+     - was a gap, now caught by the ``lane_reuse`` run. Lanes that drop a fault in the first GATE packet are loaded
+       again in the same pattern with faults on unused operands of buffers, which are detected only if the lane goes
+       live before the next BEGIN.
+   * - top, seed 2
+     - count_one inverted in go_live & count_one in one lane
+     - was a gap, now caught by the ``lane_reuse`` run. With P = 2 every lane takes its first fault in a gap before
+       END, and the top bench fails an undetected record that leaves before P END packets have been accepted since
+       CONFIG start.
 
 Project scripts
 ---------------

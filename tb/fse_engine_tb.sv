@@ -93,6 +93,7 @@ module fse_engine_tb;
   // loads presented with chosen packets of pattern 0, and the cycle by which each lane's record is due
   int special_lane_at[int];
   int special_distance_at[int];
+  int special_bubbles_at[int];
   int special_fault = 0;
   int deadline[LANES];
   int record_due = 0;
@@ -172,6 +173,15 @@ module fse_engine_tb;
     records++;
   endfunction
 
+  function automatic void special_load(int index, int bubbles);
+    int lane = special_lane_at[index];
+    int distance = special_distance_at[index];
+    drive_load(lane, special_fault);
+    deadline[lane] = distance >= 4 ? cycle + distance + bubbles + 32 : 0;
+    special_lane_at.delete(index);
+    special_distance_at.delete(index);
+  endfunction
+
   function automatic void count_end();
     if (bcast_data[127:124] == OP_END)
       ends_sent++;
@@ -237,21 +247,17 @@ module fse_engine_tb;
           if (record_due > 0)
             deadline[lane] = cycle + record_due;
         end
+      end else if (repeat_on && special_bubbles_at.exists(stream_index)) begin
+        special_load(stream_index, special_bubbles_at[stream_index]);
+        gap_left = special_bubbles_at[stream_index] - 1;
+        special_bubbles_at.delete(stream_index);
       end else if (repeat_on && !(bubble_percent > 0 && rng.chance(bubble_percent))) begin
         bcast_valid = 1;
         bcast_data = active.stream[stream_index];
         gap_left = active.gap[stream_index];
         count_end();
-        if (special_lane_at.exists(stream_index)) begin
-          int lane;
-          int distance;
-          lane = special_lane_at[stream_index];
-          distance = special_distance_at[stream_index];
-          drive_load(lane, special_fault);
-          deadline[lane] = distance >= 4 ? cycle + distance + 32 : 0;
-          special_lane_at.delete(stream_index);
-          special_distance_at.delete(stream_index);
-        end
+        if (special_lane_at.exists(stream_index))
+          special_load(stream_index, 0);
         if (stop_at_end && bcast_data[127:124] == OP_END) begin
           repeat_on = 0;
           stop_at_end = 0;
@@ -307,6 +313,7 @@ module fse_engine_tb;
     noise_on = 0;
     special_lane_at.delete();
     special_distance_at.delete();
+    special_bubbles_at.delete();
     send_queue.delete();
     send_lane.delete();
     send_fault.delete();
@@ -432,7 +439,8 @@ module fse_engine_tb;
   endtask
 
   // clean lanes loaded at several distances before the last GATE packet of pattern 0, which holds the site of the
-  // fault; from four packets ahead the lane must go live within that pattern
+  // fault; from four packets ahead the lane must go live within that pattern. The last steps present each load in
+  // the first of two to four bubbles ahead of its packet, so that the mark waits for a packet to pass E1.
   task automatic clean_lane_sweep(fse_campaign campaign, int last_gate_index);
     special_fault = -1;
     for (int i = 0; i < campaign.fault_count && special_fault < 0; i++)
@@ -450,16 +458,19 @@ module fse_engine_tb;
     stream_index = 0;
     repeat_on = 1;
     for (int distance = -1; distance <= 5; distance++)
-      sweep_step('{LANES - 1}, '{distance}, last_gate_index, campaign);
-    for (int first = 1; first < LANES - 1; first += 6) begin
-      int lanes[$];
-      int distances[$];
-      for (int l = first; l < first + 6 && l < LANES - 1; l++) begin
-        lanes.push_back(l);
-        distances.push_back(4 + l - first);
+      sweep_step('{LANES - 1}, '{distance}, '{0}, last_gate_index, campaign);
+    for (int bubbled = 0; bubbled < 2; bubbled++)
+      for (int first = 1; first < LANES - 1; first += 6) begin
+        int lanes[$];
+        int distances[$];
+        int bubbles[$];
+        for (int l = first; l < first + 6 && l < LANES - 1; l++) begin
+          lanes.push_back(l);
+          distances.push_back(4 + l - first);
+          bubbles.push_back(bubbled ? 2 + (l - first) % 3 : 0);
+        end
+        sweep_step(lanes, distances, bubbles, last_gate_index, campaign);
       end
-      sweep_step(lanes, distances, last_gate_index, campaign);
-    end
     presented = 0;
     while (presented < campaign.stream.size() + 1)
       @(negedge clk);
@@ -468,12 +479,16 @@ module fse_engine_tb;
     wait_cycles(8);
   endtask
 
-  task automatic sweep_step(int lanes[$], int distances[$], int last_gate_index, fse_campaign campaign);
+  task automatic sweep_step(int lanes[$], int distances[$], int bubbles[$], int last_gate_index,
+                            fse_campaign campaign);
     int start = cycle;
     records = 0;
     for (int k = 0; k < lanes.size(); k++) begin
-      special_lane_at[last_gate_index - distances[k]] = lanes[k];
-      special_distance_at[last_gate_index - distances[k]] = distances[k];
+      int index = last_gate_index - distances[k];
+      special_lane_at[index] = lanes[k];
+      special_distance_at[index] = distances[k];
+      if (bubbles[k] > 0)
+        special_bubbles_at[index] = bubbles[k];
     end
     while (records < lanes.size() && cycle - start < 4 * campaign.stream.size())
       @(negedge clk);

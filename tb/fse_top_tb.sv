@@ -9,6 +9,8 @@ module fse_top_tb;
   localparam int READY_LOW = 3;
   localparam int RESET_CYCLES = 8;
   localparam int TURNOVER_GAP = 600;
+  localparam int REUSE_GAP = 200;
+  localparam int END_MARK_GAP = 320;
 
   logic clk = 0;
   logic rst_n = 0;
@@ -120,6 +122,8 @@ module fse_top_tb;
   int detected_count = 0;
   int undetected_count = 0;
   int lane_last[ENGINES][LANES];
+  int campaign_patterns = 0;
+  int ends_at_start = 0;
 
   // previous cycle, for the stability rules
   bit previous_valid = 0;
@@ -184,6 +188,8 @@ module fse_top_tb;
     seen_busy = 0;
     done_may_fall = 1;
     current = next_campaign;
+    campaign_patterns = packet[15:0] == 0 ? 1 << 16 : int'(packet[15:0]);
+    ends_at_start = ends_accepted;
     required_count = 0;
     required_seen = 0;
     campaign_records = 0;
@@ -284,6 +290,11 @@ module fse_top_tb;
     end
     if (entry != current.expected[index])
       fail($sformatf("fault %0d: got %s, expected %s", index, entry_text(entry), entry_text(current.expected[index])));
+
+    // a lane goes live after CONFIG start and needs P ENDs at E4 before it can drop as undetected
+    if (entry[20:19] == STATUS_UNDETECTED && ends_accepted - ends_at_start < campaign_patterns)
+      fail($sformatf("fault %0d undetected after %0d END packets of a campaign with P = %0d", index,
+                     ends_accepted - ends_at_start, campaign_patterns));
     if (lane_last[engine][lane] >= index)
       fail($sformatf("engine %0d lane %0d reports fault %0d after fault %0d", engine, lane, index,
                      lane_last[engine][lane]));
@@ -818,10 +829,9 @@ module fse_top_tb;
     inject.push_back(unknown_packet(9, 124'h1234));
   endtask
 
-  // P = 1 with a long gap before the last GATE packet, in which the records of the previous pattern leave and
-  // every lane of every engine is loaded again. Most faults sit in that packet, so their lanes go live on its
-  // mark after the next BEGIN has taken them at E1, and the rest sit in the first packet and wait for that BEGIN.
-  task automatic last_gate_turnover();
+  // constants 1 and 0 in the first GATE packet (gates 0 and 1), a buffer of each in the last (gates 2 and 3),
+  // all observed, and a gap of bubbles before the last
+  function automatic fse_netlist turnover_netlist(int bubbles);
     fse_netlist netlist = new();
     bit [10:0] spare = net(7, SPARE_ROW);
     bit [10:0] one = net(0, 1);
@@ -831,9 +841,17 @@ module fse_top_tb;
                            make_slot(1, 1, 8'h00, spare, spare, spare, zero)));
     repeat (5)
       netlist.add_nop();
-    netlist.add_nop(TURNOVER_GAP);
+    netlist.add_nop(bubbles);
     void'(netlist.add_gate(make_slot(1, 1, TRUTH_BUF, one, one, one, net(2, 1)),
                            make_slot(1, 1, TRUTH_BUF, zero, zero, zero, net(3, 1))));
+    return netlist;
+  endfunction
+
+  // P = 1 with a long gap before the last GATE packet, in which the records of the previous pattern leave and
+  // every lane of every engine is loaded again. Most faults sit in that packet, so their lanes go live on its
+  // mark after the next BEGIN has taken them at E1, and the rest sit in the first packet and wait for that BEGIN.
+  task automatic last_gate_turnover();
+    fse_netlist netlist = turnover_netlist(TURNOVER_GAP);
 
     for (int round = 0; round < 2; round++) begin
       fse_campaign campaign = new($sformatf("last_gate_%0d", round));
@@ -856,6 +874,55 @@ module fse_top_tb;
       run_campaign(campaign, campaign.setup);
       read_list(campaign);
     end
+    check_status_after_stream();
+  endtask
+
+  // P = 2 and every site past the last gate, with a gap before END in which each lane takes its first fault.
+  // The go-live marks then ride the END, and each lane must stay live until the END of the next pattern.
+  task automatic end_marks();
+    fse_netlist netlist = new();
+    fse_campaign campaign = new("end_marks");
+    bit [10:0] spare = net(7, SPARE_ROW);
+
+    void'(netlist.add_gate(make_slot(1, 1, 8'hFF, spare, spare, spare, net(0, 1)), empty_slot()));
+    netlist.add_nop(END_MARK_GAP);
+    campaign.emit(netlist, rng, 2);
+    campaign.fault_count = FAULT_LANES;
+    for (int i = 0; i < campaign.fault_count; i++)
+      campaign.list[i] = make_entry(campaign.gates + rng.below(64), rng.below(4), rng.below(2), STATUS_PENDING, 0);
+    campaign.make_expect();
+    campaign.make_setup();
+    check_stream(campaign);
+    run_campaign(campaign, campaign.setup);
+    read_list(campaign);
+  endtask
+
+  // P = 1, where the faults on the two constants drop in the first GATE packet and their lanes are loaded again
+  // in the gap. Such a lane holds a wrong 1 or 0 until the next BEGIN, so a fault on an unused operand of a buffer
+  // would be detected if its lane went live before that BEGIN. The list alternates blocks of 252 of each kind,
+  // so that most lanes drop a constant fault and take a buffer fault in the same pattern.
+  task automatic reused_lanes();
+    fse_netlist netlist = turnover_netlist(REUSE_GAP);
+
+    bubble_percent = 5;
+    for (int round = 0; round < 2; round++) begin
+      fse_campaign campaign = new($sformatf("reused_lanes_%0d", round));
+      campaign.emit(netlist, rng, 1);
+      campaign.fault_count = FAULTS;
+      for (int i = 0; i < campaign.fault_count; i++) begin
+        int gate = rng.below(2);
+        if ((i / FAULT_LANES) % 2 == 0)
+          campaign.list[i] = make_entry(gate, PIN_OUT, gate == 1, STATUS_PENDING, 0);
+        else
+          campaign.list[i] = make_entry(2 + gate, rng.chance(50) ? PIN_B : PIN_C, rng.below(2), STATUS_PENDING, 0);
+      end
+      campaign.make_expect();
+      campaign.make_setup();
+      check_stream(campaign);
+      run_campaign(campaign, campaign.setup);
+      read_list(campaign);
+    end
+    bubble_percent = 0;
     check_status_after_stream();
   endtask
 
@@ -997,6 +1064,10 @@ module fse_top_tb;
       end
       "last_gate": last_gate_turnover();
       "end_count": end_count_crossing();
+      "lane_reuse": begin
+        end_marks();
+        reused_lanes();
+      end
       "reset": begin
         packet_t restart[$];
         fse_campaign idle_lanes;

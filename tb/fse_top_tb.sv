@@ -868,13 +868,18 @@ module fse_top_tb;
           default: campaign.list[i] = make_entry(rng.below(6), rng.below(4), rng.below(2),
                                                  rng.chance(20) ? STATUS_ACTIVE : STATUS_PENDING, 0);
         endcase
-      campaign.make_expect();
-      campaign.make_setup();
-      check_stream(campaign);
-      run_campaign(campaign, campaign.setup);
-      read_list(campaign);
+      play_campaign(campaign);
     end
     check_status_after_stream();
+  endtask
+
+  // expected results, setup, stream check, campaign, then the whole list read back
+  task automatic play_campaign(fse_campaign campaign);
+    campaign.make_expect();
+    campaign.make_setup();
+    check_stream(campaign);
+    run_campaign(campaign, campaign.setup);
+    read_list(campaign);
   endtask
 
   // P = 2 and every site past the last gate, with a gap before END in which each lane takes its first fault.
@@ -890,11 +895,7 @@ module fse_top_tb;
     campaign.fault_count = FAULT_LANES;
     for (int i = 0; i < campaign.fault_count; i++)
       campaign.list[i] = make_entry(campaign.gates + rng.below(64), rng.below(4), rng.below(2), STATUS_PENDING, 0);
-    campaign.make_expect();
-    campaign.make_setup();
-    check_stream(campaign);
-    run_campaign(campaign, campaign.setup);
-    read_list(campaign);
+    play_campaign(campaign);
   endtask
 
   // P = 1, where the faults on the two constants drop in the first GATE packet and their lanes are loaded again
@@ -916,11 +917,7 @@ module fse_top_tb;
         else
           campaign.list[i] = make_entry(2 + gate, rng.chance(50) ? PIN_B : PIN_C, rng.below(2), STATUS_PENDING, 0);
       end
-      campaign.make_expect();
-      campaign.make_setup();
-      check_stream(campaign);
-      run_campaign(campaign, campaign.setup);
-      read_list(campaign);
+      play_campaign(campaign);
     end
     bubble_percent = 0;
     check_status_after_stream();

@@ -131,8 +131,9 @@ while sign-off holds it by case analysis in each mode. There is one clock domain
 Clock budget
 ~~~~~~~~~~~~
 
-The budget counts from the ``clk`` pin of the top, at SS and at FF with derates. The top's own sinks branch from the
-trunk that feeds the engines as late as the floorplan allows, so that the shared part is credited back.
+The budget counts from the ``clk`` pin of the top, at SS and at FF with derates. The top's own tree branches from the
+engines' trunks at the notch's inner corner, which is as late as the floorplan allows, because both trunks leave the
+top's logic there.
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +160,29 @@ trunk that feeds the engines as late as the floorplan allows, so that the shared
 The engine sinks see 220 + 240 = 460 ps, the same as the top's sinks, so the targets leave 95 ps of insertion and 20 ps
 of skew for the derates and for the difference between the arms.
 
-Port budgets
-~~~~~~~~~~~~
+Clock structure
+~~~~~~~~~~~~~~~
+
+Inside the engine the tree builder clocks the flops and the 210 clock gates with LVT buffers (BUFx24 at the root,
+BUFx12f and BUFx16f below) and clock wires estimated on M5. The builder hangs every gate on a leaf, so the branches
+behind the larger gates arrive about 130 ps after the free flops. The clock-tree hook moves the latest gates up to
+earlier inner nets, then pads the earlier groups of flops with buffers until every group arrives within a few
+picoseconds of the latest. The value banks are kept off the builder's tree and are hung on leaf buffers of their own,
+20 ps before the flops, since their inputs need 50 ps of hold at every corner and have most of a cycle of setup slack.
+
+The hook then reorders every scan chain along the tree. The chains are stitched by location at placement, before the
+tree exists, so neighbours in a chain would sit on different leaves and the derates would act on most of each shift
+path. In depth-first order of the tree, consecutive flops share a clock net, and hold repair needs about a fifth of the
+buffers (fse_engine 12).
+
+At the top the four engine ``clk`` pins and the two fault-list banks are kept off the builder's tree. Each arm gets a
+trunk of its own from the notch's inner corner: BUFx12f buffers every 45 um up the strip beside the notch and along the
+channel between the arm's two engines, to a last buffer between their facing ``clk`` pins. The two trunks are 210 um
+long and reach the pins within 4 ps of each other. The builder clocks the top's own flops and gates from the corner, and
+the hook balances them as in the engine and then adds a delay line ahead of their root until they arrive with the
+engines' sinks, at the engine pin arrival plus the insertion that the engine's view gives. The fault-list banks are
+hung on the top's tree like the value banks.
+
 
 Every port budget counts from the mean clock arrival at the level's own port registers, at each corner.
 

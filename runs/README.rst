@@ -95,6 +95,22 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - 0
      - 1,973 (router, at 90% of the pass)
      - 5,855
+   * - `fse_engine 11 <fse_engine_11_delay_cells.rst>`_
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not kept
+   * - `fse_engine 12 <fse_engine_12_scan_reorder.rst>`_
+     - global route
+     - -0.3
+     - not read
+     - +4.2 (after the tree)
+     - 0
+     - not run
+     - 5,500
    * - `fse_top 01 <fse_top_01_outline.rst>`_
      - detailed route, scratch netlist
      - not judged

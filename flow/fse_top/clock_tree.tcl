@@ -198,7 +198,7 @@ while {$latest < $target - 12.0 && $delay_count < 40} {
   set name clkdelay_[incr delay_count]
   insert_buffer -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L -buffer_name $name -net_name ${name}_net \
     -location [list $x $y]
-  set roots [list [[$block findInst $name] findITerm A]]
+  set roots [list [[driver_of [[lindex $roots 0] getNet]] findITerm A]]
   estimate_parasitics -placement
   set latest [sinks_late $top_sinks]
 }

@@ -66,3 +66,9 @@ export HOLD_SLACK_MARGIN = 5
 # layout of the routed engine
 ENGINE_GDS ?= $(PROJECT_ROOT)/build/fse_engine/results/asap7/fse_engine/base/6_final.gds
 export ADDITIONAL_GDS = $(ENGINE_GDS)
+
+# global route: no repair after it. Global routing sees no vertical capacity over the engines, so
+# it takes every net around them through the strips beside the notch. The first route ends with no
+# overflow after its congestion passes, but the incremental route after repair has none and stops
+# with GRT-0232 on the four nets that repair touched there.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 .PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-early \
-	top-cts top-route top-final top-routed-picture top-signoff
+	top-cts top-route top-final top-final-report top-routed-picture top-signoff
 
 $(TOP_ENGINE_RESULTS)/3_place.odb:
 	$(MAKE) engine-place
@@ -58,7 +58,7 @@ top-place: top-views
 	$(TOP_ORFS) place
 
 top-report: top-place
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fse_top/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fse_top/report_interfaces.tcl RUN_LOG_NAME_STEM=report_placed
 
 top-picture: top-place
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(TOP_WORK)/placed.png \
@@ -78,6 +78,10 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_ORFS) finish
+
+top-final-report: top-final
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fse_top/report_interfaces.tcl RUN_LOG_NAME_STEM=report_final \
+		REPORT_STAGE=6_final
 
 top-routed-picture: top-final
 	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=runs/fse_top_routed.png \

@@ -54,8 +54,8 @@ views:
 	$(MAKE) top-final TOP_ENGINE_STAGE=6_final
 	mkdir -p $(VIEWS)/fse_engine $(VIEWS)/fse_top
 	for file in gds v spef sdc; do \
-		cp $(ENGINE_RESULTS)/6_final.$$file $(VIEWS)/fse_engine/fse_engine.$$file; \
-		cp $(TOP_RESULTS)/6_final.$$file $(VIEWS)/fse_top/fse_top.$$file; \
+		cp $(ENGINE_ECO)/6_final.$$file $(VIEWS)/fse_engine/fse_engine.$$file; \
+		cp $(TOP_ECO)/6_final.$$file $(VIEWS)/fse_top/fse_top.$$file; \
 	done
 	cp $(TOP_VIEWS)/fse_engine.lef $(TOP_VIEWS)/fse_engine_*.lib $(VIEWS)/fse_engine/
 	cp constraints/fse_engine*.sdc $(VIEWS)/fse_engine/

@@ -209,13 +209,18 @@ Every port budget counts from the mean clock arrival at the level's own port reg
      - every port but clk
      - 40 to 375 ps
      - 40 to 375 ps
+   * - fse_engine
+     - every port but clk, shift mode
+     - 40 ps to 2.5 ns
+     - 40 ps to 2.5 ns
 
 Because every engine input and output is registered at the port edge, one abstract serves the four positions. The top
 closes its side of each engine port against the engine's Liberty view, and the flat run checks both. An engine input
 leaves the top's broadcast register at the same mean arrival as the engine's port register, so the top has 375 ps for
 clock-to-output and up to about 300 um of wire to the far arm, and the engine has 937.5 - 375 - 28 = 534.5 ps less its
 setup time inside. The minimum of 40 ps covers the 8 ps of hold uncertainty and up to 32 ps of skew between a top
-register and an engine register.
+register and an engine register. It holds in shift mode too, since the wires and the registers behind the engine's
+ports are the same in both modes and only the period changes.
 
 Stage timing
 ~~~~~~~~~~~~

@@ -8,10 +8,13 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export PYTHONDONTWRITEBYTECODE := 1
 CHECKS_ENGINE_RESULTS ?= $(CURDIR)/build/fse_engine/results/asap7/fse_engine/base
+CHECKS_ENGINE_ECO ?= $(CURDIR)/build/fse_engine/results/asap7/fse_engine/eco
 CHECKS_TOP_RESULTS ?= $(CURDIR)/build/fse_top/results/asap7/fse_top/base
+CHECKS_TOP_ECO ?= $(CURDIR)/build/fse_top/results/asap7/fse_top/eco
 
-# the level's most advanced layout
-latest_layout = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+# the level's most advanced layout, its timing ECO first
+latest_layout = $(firstword $(wildcard $(if $(2),$(2)/6_final.odb) \
+	$(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 
 .PHONY: xcheck scan-sim flat-timing flat-sessions area-checks clock-slew
 
@@ -25,8 +28,8 @@ xcheck:
 		--engine-netlist "$(XCHECK_ENGINE_NETLIST)" --top-netlist "$(XCHECK_TOP_NETLIST)"
 
 # scan shift through every chain, the engines' netlist inside the top's
-SCAN_ENGINE_ODB ?= $(call latest_layout,$(CHECKS_ENGINE_RESULTS))
-SCAN_TOP_ODB ?= $(call latest_layout,$(CHECKS_TOP_RESULTS))
+SCAN_ENGINE_ODB ?= $(call latest_layout,$(CHECKS_ENGINE_RESULTS),$(CHECKS_ENGINE_ECO))
+SCAN_TOP_ODB ?= $(call latest_layout,$(CHECKS_TOP_RESULTS),$(CHECKS_TOP_ECO))
 
 SCAN_PLUSARGS ?=
 
@@ -39,8 +42,8 @@ FLAT := $(CHECKS)/flat
 FLAT_PARASITICS ?= extracted
 FLAT_ENGINE_SIGNOFF ?= $(CURDIR)/build/signoff/fse_engine
 FLAT_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/fse_top
-FLAT_ENGINE_ODB ?= $(call latest_layout,$(CHECKS_ENGINE_RESULTS))
-FLAT_TOP_ODB ?= $(call latest_layout,$(CHECKS_TOP_RESULTS))
+FLAT_ENGINE_ODB ?= $(call latest_layout,$(CHECKS_ENGINE_RESULTS),$(CHECKS_ENGINE_ECO))
+FLAT_TOP_ODB ?= $(call latest_layout,$(CHECKS_TOP_RESULTS),$(CHECKS_TOP_ECO))
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner):$(mode):$(FLAT)/$(corner)_$(mode).tsv))
@@ -84,7 +87,7 @@ flat-timing: flat-sessions
 # hold buffers, flavours and utilization of one level's layout
 LEVEL ?=
 AREA_RESULTS = $(if $(filter engine,$(LEVEL)),$(CHECKS_ENGINE_RESULTS),$(CHECKS_TOP_RESULTS))
-AREA_ODB ?= $(AREA_RESULTS)/6_final.odb
+AREA_ODB ?= $(if $(filter engine,$(LEVEL)),$(CHECKS_ENGINE_ECO),$(CHECKS_TOP_ECO))/6_final.odb
 AREA_SYNTH_ODB ?= $(AREA_RESULTS)/1_synth.odb
 
 area-checks:

@@ -2,13 +2,13 @@ include = "signoff/fse_top.limits.toml"
 design = "design.json"
 
 [vars]
-engine = "build/fse_engine/results/asap7/fse_engine/base"
+engine = "build/fse_engine/results/asap7/fse_engine/eco"
 views = "build/fse_top/engine"
 
 [files]
 synth = "build/fse_top/results/asap7/fse_top/base/1_2_yosys.v"
-odb = "build/fse_top/results/asap7/fse_top/base/6_final.odb"
-gds = "build/fse_top/results/asap7/fse_top/base/6_final.gds"
+odb = "build/fse_top/results/asap7/fse_top/eco/6_final.odb"
+gds = "build/fse_top/results/asap7/fse_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -35,3 +35,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched in the layout, at the top and in each engine, while the RTL drives scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["result_data[59]", "result_data[60]", "result_data[61]"]
+reason = "no record kind uses bits 61:59, which the interface manual sets to zero"

@@ -10,7 +10,7 @@ ENGINE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
 .PHONY: engine-synth engine-floorplan engine-place engine-check engine-early engine-paths engine-picture \
-	engine-cts engine-route engine-final engine-signoff engine-clock engine-routed-picture
+	engine-cts engine-route engine-route-final engine-final engine-signoff engine-clock engine-routed-picture
 
 engine-synth:
 	$(ENGINE_ORFS) synth
@@ -27,8 +27,18 @@ engine-cts: engine-place
 engine-route: engine-cts
 	$(ENGINE_ORFS) route
 
-engine-final: engine-route
+engine-route-final: engine-route
 	$(ENGINE_ORFS) finish
+
+# timing ECO on the routed database, the flow's last stage
+ENGINE_ROUTED := $(ENGINE_WORK)/results/asap7/fse_engine/base
+ENGINE_ECO := $(ENGINE_WORK)/results/asap7/fse_engine/eco
+
+engine-final: engine-route-final
+	mkdir -p $(ENGINE_ECO)
+	cp $(addprefix $(ENGINE_ROUTED)/,6_final.odb 6_final.sdc 6_final.spef 5_route.sdc) $(ENGINE_ECO)/
+	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ENGINE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # floorplan and scan targets, then constraints, placement and supplies
 engine-check: engine-place
@@ -52,13 +62,13 @@ engine-picture: engine-place
 
 # clock arrival by kind of sink and corner, from the extracted final layout
 engine-clock: engine-final
-	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fse_engine/report_clock.tcl RUN_LOG_NAME_STEM=report_clock \
+	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fse_engine/report_clock.tcl RUN_LOG_NAME_STEM=report_clock \
 		REPORT_STAGE=6_final REPORT_SDC=$(CURDIR)/constraints/fse_engine.sdc
 
 engine-routed-picture: engine-final
-	PICTURE_ODB=$(ENGINE_RESULTS)/6_final.odb PICTURE_PNG=runs/fse_engine_routed.png \
+	PICTURE_ODB=$(ENGINE_ECO)/6_final.odb PICTURE_PNG=runs/fse_engine_routed.png \
 		openroad -no_init -exit flow/fse_engine/picture.tcl
 
 # whole sign-off of the routed engine
 engine-signoff: engine-final
-	$(SIGNOFF) run signoff/fse_engine.toml --out build/signoff/fse_engine
+	$(SIGNOFF) run signoff/fse_engine.toml --record --out build/signoff/fse_engine

@@ -26,27 +26,6 @@ if {[llength $engine_pins] != 4} {
 set ::macro_clock_pins $bank_pins
 source $shared_flow/cts_balance.tcl
 
-# engine insertion from the slow view
-set engine_lib ""
-foreach lib $::env(ADDITIONAL_LIBS) {
-  if {[string match *fse_engine_slow.lib $lib]} {
-    set engine_lib $lib
-  }
-}
-set file [open $engine_lib]
-set text [read $file]
-close $file
-set start [string first {pin("clk")} $text]
-set end [string first "\n    \}\n" $text $start]
-set engine_insertion -1
-if {$start >= 0 && [regexp {max_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\("([0-9.]+)"\)} \
-      [string range $text $start $end] -> value]} {
-  set engine_insertion $value
-}
-if {$engine_insertion < 0} {
-  utl::error FLW 971 "clock_tree: no max_clock_tree_path on the clock pin of $engine_lib"
-}
-
 # The clock enters at the notch's inner corner. Each arm gets a trunk up the strip beside the notch
 # and along the channel between its two engines, to a last buffer between their facing clock pins.
 set port [$block findBTerm clk]
@@ -165,44 +144,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 engine_spread $engine_pins
 
-# The top's tree starts behind a delay line at the corner, so that its sinks are clocked with the
-# engines' own sinks: engine pin arrival plus the insertion of the engine's view.
-set engine_late -1e9
-foreach iterm $engine_pins {
-  set engine_late [expr {max($engine_late, [pin_late $iterm])}]
-}
-set target [expr {$engine_late + $engine_insertion - 10.0}]
-set roots {}
-foreach iterm [$port_net getITerms] {
-  if {![string match clktrunk_* [[$iterm getInst] getName]]} {
-    lappend roots $iterm
-  }
-}
-set top_sinks {}
-foreach group $groups {
-  lappend top_sinks {*}[dict get $group sinks]
-}
-proc sinks_late {sinks} {
-  set latest -1e9
-  foreach iterm $sinks {
-    set latest [expr {max($latest, [pin_late $iterm])}]
-  }
-  return $latest
-}
-set delay_count 0
-set latest [sinks_late $top_sinks]
-utl::info FLW 974 [format "clock_tree: top sinks latest at %.1f ps, engine sinks at %.1f ps" $latest $target]
-while {$latest < $target - 12.0 && $delay_count < 40} {
-  set pins [lmap iterm $roots {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-  lassign [pin_center [lindex $roots 0]] x y
-  set name clkdelay_[incr delay_count]
-  insert_buffer -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L -buffer_name $name -net_name ${name}_net \
-    -location [list $x $y]
-  set roots [list [[driver_of [[lindex $roots 0] getNet]] findITerm A]]
-  estimate_parasitics -placement
-  set latest [sinks_late $top_sinks]
-}
-utl::info FLW 975 [format "clock_tree: %d delay buffers, top sinks latest at %.1f ps" $delay_count $latest]
+source [file dirname [info script]]/clock_delay.tcl
 engine_spread $engine_pins
 
 source $shared_flow/scan_reorder.tcl

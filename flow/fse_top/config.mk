@@ -63,8 +63,8 @@ export POST_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 
-# layout of the routed engine
-ENGINE_GDS ?= $(PROJECT_ROOT)/build/fse_engine/results/asap7/fse_engine/base/6_final.gds
+# layout of the routed engine after its timing ECO
+ENGINE_GDS ?= $(PROJECT_ROOT)/build/fse_engine/results/asap7/fse_engine/eco/6_final.gds
 export ADDITIONAL_GDS = $(ENGINE_GDS)
 
 # global route: no repair after it. Global routing sees no vertical capacity over the engines, so

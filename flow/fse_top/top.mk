@@ -6,7 +6,8 @@ TOP_CORES ?= 4
 # The engine as the top sees it: an abstract of its placed database through placement, which is
 # what ci builds, and of its routed one with its extracted parasitics from the clock tree on.
 TOP_ENGINE_STAGE ?= 3_place
-TOP_ENGINE_RESULTS ?= $(CURDIR)/build/fse_engine/results/asap7/fse_engine/base
+TOP_ENGINE_VARIANT = $(if $(filter 6_final,$(TOP_ENGINE_STAGE)),eco,base)
+TOP_ENGINE_RESULTS ?= $(CURDIR)/build/fse_engine/results/asap7/fse_engine/$(TOP_ENGINE_VARIANT)
 TOP_ENGINE_ODB ?= $(TOP_ENGINE_RESULTS)/$(TOP_ENGINE_STAGE).odb
 TOP_ENGINE_SPEF = $(if $(filter 6_final,$(TOP_ENGINE_STAGE)),ENGINE_SPEF=$(TOP_ENGINE_RESULTS)/6_final.spef)
 
@@ -20,10 +21,10 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 .PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-early \
 	top-cts top-route top-final top-final-report top-routed-picture top-signoff
 
-$(TOP_ENGINE_RESULTS)/3_place.odb:
+$(CURDIR)/build/fse_engine/results/asap7/fse_engine/base/3_place.odb:
 	$(MAKE) engine-place
 
-$(TOP_ENGINE_RESULTS)/6_final.odb:
+$(CURDIR)/build/fse_engine/results/asap7/fse_engine/eco/6_final.odb:
 	$(MAKE) engine-final
 
 $(TOP_VIEWS)/fse_engine.sdc: constraints/fse_engine.sdc
@@ -76,16 +77,25 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_ORFS) route
 
+# final report of the routed top, then a timing ECO that also lengthens the delay line ahead of the
+# top's own tree to the routed engine's view
+TOP_ECO := $(TOP_WORK)/results/asap7/fse_top/eco
+
 top-final: top-route
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	mkdir -p $(TOP_ECO)
+	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 5_route.sdc) $(TOP_ECO)/
+	ECO_PRE_TCL=$(CURDIR)/flow/fse_top/eco_edits.tcl $(TOP_ORFS) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 top-final-report: top-final
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fse_top/report_interfaces.tcl RUN_LOG_NAME_STEM=report_final \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fse_top/report_interfaces.tcl RUN_LOG_NAME_STEM=report_final \
 		REPORT_STAGE=6_final
 
 top-routed-picture: top-final
-	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=runs/fse_top_routed.png \
+	PICTURE_ODB=$(TOP_ECO)/6_final.odb PICTURE_PNG=runs/fse_top_routed.png \
 		openroad -no_init -exit flow/fse_top/picture.tcl
 
 top-signoff: top-final
-	$(SIGNOFF) run signoff/fse_top.toml --out build/signoff/fse_top
+	$(SIGNOFF) run signoff/fse_top.toml --record --out build/signoff/fse_top

@@ -43,6 +43,7 @@ signoff:
 	$(MAKE) clock-slew || status=1; \
 	$(MAKE) area-checks LEVEL=engine || status=1; \
 	$(MAKE) area-checks LEVEL=top || status=1; \
+	$(MAKE) ir-cells || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status

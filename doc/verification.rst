@@ -110,6 +110,10 @@ Project scripts
        and skew, and the clock budget table
    * - ``make area-checks``
      - hold-buffer area, SLVT share and utilization of a level's final layout
+   * - ``make ir-cells``
+     - static IR drop at the top's own cells and fault-list banks, from the node voltages of the top's sign-off run,
+       against the top's 2.0%. It stands in for the top's IR check at the engines, which lumps each engine's
+       current at one node at its centre
    * - ``make clock-slew``
      - clock-path slew at every tree pin, needed only if an SDC limits it (none does)
    * - ``make engine-check``

@@ -16,7 +16,7 @@ CHECKS_TOP_ECO ?= $(CURDIR)/build/fse_top/results/asap7/fse_top/eco
 latest_layout = $(firstword $(wildcard $(if $(2),$(2)/6_final.odb) \
 	$(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 
-.PHONY: xcheck scan-sim flat-timing flat-sessions area-checks clock-slew
+.PHONY: xcheck scan-sim flat-timing flat-sessions area-checks clock-slew ir-cells
 
 # four-state run after reset, on the RTL and on the synthesized netlists
 XCHECK_RTL ?= rtl
@@ -103,3 +103,10 @@ CLOCK_SLEW_LIMITED := $(shell grep -l -e '-clock_path' $(CLOCK_SLEW_SDC) /dev/nu
 
 clock-slew: $(if $(CLOCK_SLEW_LIMITED),flat-sessions)
 	$(PYTHON) scripts/clock_slew.py --sdc $(CLOCK_SLEW_SDC) $(if $(CLOCK_SLEW_LIMITED),--sessions $(FLAT_SESSIONS))
+
+# Static drop at the top's own cells and banks. signoff's IR analysis lumps each engine's current
+# at one node at its centre, so those nodes are left out here and the engine's own run covers it.
+IR_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/fse_top
+
+ir-cells:
+	$(PYTHON) scripts/ir_cells.py --signoff $(IR_TOP_SIGNOFF) --limit 2.0 --exclude u_engine_

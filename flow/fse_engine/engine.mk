@@ -30,14 +30,14 @@ engine-route: engine-cts
 engine-route-final: engine-route
 	$(ENGINE_ORFS) finish
 
-# timing ECO on the routed database, the flow's last stage
+# timing ECO by cell swaps on the routed database, the flow's last stage
 ENGINE_ROUTED := $(ENGINE_WORK)/results/asap7/fse_engine/base
 ENGINE_ECO := $(ENGINE_WORK)/results/asap7/fse_engine/eco
 
 engine-final: engine-route-final
 	mkdir -p $(ENGINE_ECO)
 	cp $(addprefix $(ENGINE_ROUTED)/,6_final.odb 6_final.sdc 6_final.spef 5_route.sdc) $(ENGINE_ECO)/
-	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ENGINE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # floorplan and scan targets, then constraints, placement and supplies

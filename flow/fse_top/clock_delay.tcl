@@ -1,6 +1,5 @@
 # The top's tree starts behind a delay line at the corner, so that its sinks are clocked with the
-# engines' own sinks: engine pin arrival plus the insertion of the engine's slow view. The clock-tree
-# hook builds the line, and the timing ECO lengthens it once the routed engine's view is known.
+# engines' own sinks: engine pin arrival plus the insertion of the engine's slow view.
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -76,10 +75,7 @@ while {$latest < $target - 12.0 && $delay_count < $first_count + 40} {
       set roots [list [[$iterm getInst] findITerm A]]
     }
   }
-  # On the routed database the extracted parasitics stay, and the new nets are a few microns long.
-  if {![info exists ::eco_parasitics]} {
-    estimate_parasitics -placement
-  }
+  estimate_parasitics -placement
   set latest [latest_arrival $top_sinks]
 }
 utl::info FLW 975 [format "clock_delay: %d delay buffers, %d new, top sinks latest at %.1f ps" $delay_count \

@@ -67,8 +67,8 @@ export HOLD_SLACK_MARGIN = 5
 ENGINE_GDS ?= $(PROJECT_ROOT)/build/fse_engine/results/asap7/fse_engine/eco/6_final.gds
 export ADDITIONAL_GDS = $(ENGINE_GDS)
 
-# global route: no repair after it. Global routing sees no vertical capacity over the engines, so
-# it takes every net around them through the strips beside the notch. The first route ends with no
-# overflow after its congestion passes, but the incremental route after repair has none and stops
-# with GRT-0232 on the four nets that repair touched there.
-export SKIP_INCREMENTAL_REPAIR = 1
+# global route: congestion allowed. Global routing sees little vertical capacity over the engines,
+# and the first route ends with no overflow only after its congestion passes, while the
+# incremental route after repair has none and stopped with GRT-0232 on the four nets that repair
+# had touched there. The detailed router takes the few overflows that remain.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

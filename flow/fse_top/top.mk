@@ -77,16 +77,14 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_ORFS) route
 
-# final report of the routed top, then a timing ECO that also lengthens the delay line ahead of the
-# top's own tree to the routed engine's view
+# final report of the routed top, then the timing ECO by cell swaps
 TOP_ECO := $(TOP_WORK)/results/asap7/fse_top/eco
 
 top-final: top-route
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	mkdir -p $(TOP_ECO)
 	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 5_route.sdc) $(TOP_ECO)/
-	ECO_PRE_TCL=$(CURDIR)/flow/fse_top/eco_edits.tcl $(TOP_ORFS) FLOW_VARIANT=eco run \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 top-final-report: top-final

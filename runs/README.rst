@@ -111,6 +111,22 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - 0
      - not run
      - 5,500
+   * - `fse_engine 13 <fse_engine_13_routed.rst>`_
+     - GDS, whole sign-off failed
+     - -16.2
+     - -58.2
+     - -6.1
+     - 0
+     - 0
+     - 5,500
+   * - `fse_engine 14 <fse_engine_14_eco.rst>`_
+     - GDS after the timing ECO
+     - +2.0
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 5,500
    * - `fse_top 01 <fse_top_01_outline.rst>`_
      - detailed route, scratch netlist
      - not judged

@@ -63,6 +63,10 @@ export POST_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 
+# Timing repair keeps every buffer: it had taken out the port buffers of two scan inputs and a scan
+# output, which sign-off requires at every port.
+export SKIP_BUFFER_REMOVAL = 1
+
 # layout of the routed engine after its timing ECO
 ENGINE_GDS ?= $(PROJECT_ROOT)/build/fse_engine/results/asap7/fse_engine/eco/6_final.gds
 export ADDITIONAL_GDS = $(ENGINE_GDS)

@@ -1,8 +1,8 @@
-# Timing ECO on the routed database by cell swaps of the same footprint, so that no wire moves:
-# faster flavours on setup paths and slow-slew drivers, a slower flavour on the launching flop of a
-# hold miss. Repair with new cells stopped the router with DRT-1231 on pins that its first routing
-# had reached (fse_engine 14). Written as 6_1_fill of its own variant, so that the flow's final
-# report and GDS steps follow.
+# Timing ECO on the routed database by swaps to another flavour of the same cell, with the same
+# size and pin shapes, so that every wire still reaches its pins: faster flavours on setup paths and
+# for slow-slew drivers, a slower flavour for the launching flop of a hold miss. Repair with new
+# cells stopped the router with DRT-1231 on pins that its first routing had reached (fse_engine 14).
+# Written as 6_1_fill of its own variant, so that the flow's final report and GDS steps follow.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -18,9 +18,27 @@ set cell_count [llength [$block getInsts]]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-proc flavour {master_name flavour} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master_name "_ASAP7_75t_$flavour" name
-  return [[ord::get_db] findMaster $name]
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# the flavour of a cell, or NULL where none has the same size and pin shapes
+proc flavour {master flavour} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] "_ASAP7_75t_$flavour" name
+  set other [[ord::get_db] findMaster $name]
+  if {$other eq "NULL" || $other eq $master || [$other getWidth] != [$master getWidth] \
+        || [pin_shapes $other] ne [pin_shapes $master]} {
+    return NULL
+  }
+  return $other
 }
 
 # A swap marks its nets for the global router, which must hold routes for that, although no
@@ -28,9 +46,49 @@ proc flavour {master_name flavour} {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# setup: sizing within the footprint only
-repair_timing -setup -setup_margin 2 -match_cell_footprint -skip_buffering -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -skip_size_down -verbose
+# Setup: every cell that drives a path within the margin takes the fastest flavour. The margin
+# covers sign-off's extraction, which read 4.5 ps less slack than the flow at one clock-gate enable.
+set setup_margin 10.0
+set swapped 0
+foreach pass {1 2 3} {
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    set output [lindex [get_pins -quiet -of_objects $cell -filter "direction == output"] 0]
+    if {$output eq "" || [get_property $output slack_max] >= $setup_margin} {
+      continue
+    }
+    set faster [flavour $master SL]
+    if {$faster ne "NULL"} {
+      $inst swapMaster $faster
+      incr swapped
+    }
+  }
+  if {[sta::worst_slack_cmd max] >= $setup_margin * 1e-12} {
+    break
+  }
+}
+utl::info FLW 985 "eco_swap: $swapped cells on failing setup paths swapped to SLVT"
+
+# A clock gate whose enable is within the margin takes the fastest flavour too, for its shorter
+# setup time. Its own branch then arrives a few picoseconds earlier.
+set swapped 0
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -quiet -of_objects $cell -filter "lib_pin_name == ENA"]
+  if {$enable eq "" || [get_property $enable slack_max] >= $setup_margin} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set faster [flavour [$inst getMaster] SL]
+  if {$faster ne "NULL"} {
+    $inst swapMaster $faster
+    incr swapped
+  }
+}
+utl::info FLW 986 "eco_swap: $swapped clock gates swapped to SLVT"
 
 # slew: each driver of a pin near its 320 ps limit takes the fastest flavour
 set swapped 0
@@ -44,8 +102,8 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   }
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set faster [flavour [[$inst getMaster] getName] SL]
-    if {$faster ne "NULL" && $faster ne [$inst getMaster]} {
+    set faster [flavour [$inst getMaster] SL]
+    if {$faster ne "NULL"} {
       $inst swapMaster $faster
       incr swapped
     }
@@ -65,8 +123,8 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
 set swapped 0
 foreach inst [lsort -unique $launching] {
   set master [$inst getMaster]
-  set slower [flavour [$master getName] R]
-  if {$slower eq "NULL" || $slower eq $master} {
+  set slower [flavour $master R]
+  if {$slower eq "NULL"} {
     continue
   }
   set setup_before [sta::worst_slack_cmd max]

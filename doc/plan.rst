@@ -141,24 +141,39 @@ top's logic there.
    * - Segment
      - Target
      - Limit
+     - Flat run 01, SS
+     - Flat run 01, FF
    * - top tree to each engine ``clk`` pin
      - 220 ps, all four within 15 ps
      -
+     - 155 to 204 ps, within 25 ps
+     - 98 to 131 ps, within 18 ps
    * - engine pin to engine sinks (flops and SRAM clock pins)
      - 240 ps, within 25 ps
      -
+     - 247 to 379 ps
+     - 148 to 222 ps
    * - top tree to top sinks (flops and SRAM clock pins)
      - 460 ps, within 40 ps
      -
+     - 392 to 532 ps
+     - 227 to 323 ps
    * - insertion, every sink
      - 500 ps
      - 595 ps
+     - 571 ps
+     - 345 ps
    * - skew across both levels
      - 80 ps
      - 100 ps
+     - 112 ps
+     - 83 ps
 
 The engine sinks see 220 + 240 = 460 ps, the same as the top's sinks, so the targets leave 95 ps of insertion and 20 ps
-of skew for the derates and for the difference between the arms.
+of skew for the derates and for the difference between the arms. The measured columns come from ``make flat-timing`` on
+the final layouts of both levels. The engine's branches behind its larger clock gates set its insertion about 130 ps
+over the target, and the top's delay line, which matches the top's sinks to the engines' at SS, leaves the skew at SS
+12 ps over its limit.
 
 Clock structure
 ~~~~~~~~~~~~~~~

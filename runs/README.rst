@@ -120,8 +120,8 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - 0
      - 5,500
    * - `fse_engine 14 <fse_engine_14_eco.rst>`_
-     - GDS after the timing ECO
-     - +2.0
+     - GDS after the timing ECO, SIGNOFF PASS
+     - +3.3
      - 0
      - +0.5
      - 0
@@ -159,6 +159,35 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - 0
      - not run
      - 2,357
+   * - `fse_top 05 <fse_top_05_first_route.rst>`_
+     - detailed route, whole sign-off without GDS failed
+     - -216.6
+     - not read
+     - -81.4
+     - 0
+     - 0
+     - 2,715
+   * - `fse_top 06 <fse_top_06_routed.rst>`_
+     - GDS, whole sign-off failed (ir, slack, electrical)
+     - +38.0
+     - 0
+     - -15.5
+     - 0
+     - 0
+     - 2,814
+   * - `flat 01 <flat_01.rst>`_
+     - flat timing of both final layouts
+     - -345.6
+     - -3,985.8
+     - -10.4
+     - not run
+     - not run
+     - not read
+
+Runs from fse_engine 13 and fse_top 05 on take their figures from ``signoff run`` where it was run (timing at SS for
+setup and the worst corner for hold, cell area from the placement check), and DRC counts the router's and the sign-off
+routing check's violations. ``runs/signoff.csv`` holds the figures of the last whole sign-off run of each level
+(``signoff run --record``).
 
 Both checks of the placed engine were seen to fail on a spoiled copy of its database
 (`fse_engine 05 <fse_engine_05_check_fault.rst>`_).
@@ -178,3 +207,7 @@ against a scratch abstract of the engine to try the L outline, so its timing is 
 The picture ``fse_top_placed.png`` is generated from the placed database of fse_top 04 by
 ``make top-picture`` (flow/fse_top/picture.tcl). It shows the engines blue, the fault-list banks
 green, flops yellow, buffers and inverters light blue, other cells orange and the ports red.
+
+The pictures ``fse_engine_routed.png`` and ``fse_top_routed.png`` are generated from the final databases of fse_engine
+14 and fse_top 06 by ``make engine-routed-picture`` and ``make top-routed-picture TOP_ENGINE_STAGE=6_final``, with the
+same colours as the placed pictures and without fill cells.

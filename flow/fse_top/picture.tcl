@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock]} {
     set color [expr {$name eq "fse_engine" ? {70 110 170} : {90 160 90}}]
-  } elseif {[string match TAPCELL* $name]} {
+  } elseif {[string match TAPCELL* $name] || [$master isFiller]} {
     continue
   } elseif {[string match SDF* $name] || [string match DFF* $name]} {
     set color {240 200 60}

@@ -121,6 +121,12 @@ Project scripts
    * - ``make model``
      - the Murphi models, outside CI
 
-Each script was seen to fail once on a spoiled copy of its input. For the ``scan_en`` assertion, ``make scan-sim
+On the final layouts of fse_engine 14 and fse_top 06, ``make scan-sim`` passed on all 36 chains (7,105 engine flops
+in 8 chains of at most 889, and 32,284 flops in the whole slice), ``make xcheck`` passed at both levels, ``make
+area-checks`` passed at both levels, ``make clock-slew`` had no limit to measure, and ``make ir-cells`` and ``make
+flat-timing`` failed with the figures in the sign-off pending list (flat 01).
+
+Each script was seen to fail once on a spoiled copy of its input. ``make ir-cells`` fails on a missing sign-off folder and on a limit of 1.0%.
+For the ``scan_en`` assertion, ``make scan-sim
 SCAN_PLUSARGS=+scan_en_delay=5`` changes ``scan_en`` 5 ns after an edge instead of 0.1 ns, and both levels fail with
 ``SCAN FAIL 2 clock edges too soon after a change of scan_en``.

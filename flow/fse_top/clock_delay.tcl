@@ -8,26 +8,8 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set port_net [[$block findBTerm clk] getNet]
 
 # engine insertion from the slow view
-set engine_lib ""
-foreach lib $::env(ADDITIONAL_LIBS) {
-  if {[string match *fse_engine_slow.lib $lib]} {
-    set engine_lib $lib
-  }
-}
-set file [open $engine_lib]
-set text [read $file]
-close $file
-set start [string first {pin("clk")} $text]
-set end [string first "\n    \}\n" $text $start]
-set clock_pin [string range $text $start $end]
-set insertion {}
-set pattern {_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\("([0-9.]+)"\)}
-foreach kind {min max} {
-  if {$start < 0 || ![regexp $kind$pattern $clock_pin -> value]} {
-    utl::error FLW 971 "clock_delay: no ${kind}_clock_tree_path on the clock pin of $engine_lib"
-  }
-  dict set insertion $kind $value
-}
+source [file join [file dirname [info script]] engine_clock_paths.tcl]
+set insertion [engine_clock_tree_paths]
 set engine_insertion [expr {([dict get $insertion min] + [dict get $insertion max]) / 2.0}]
 
 # engine clock pins, and the top's own sinks: flops and fault-list banks

@@ -2,6 +2,8 @@ TOP_WORK := $(CURDIR)/build/fse_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/fse_top/base
 TOP_VIEWS := $(TOP_WORK)/engine
 TOP_CORES ?= 4
+# the ECO's detailed route passes over the whole die, and by then the engine is built
+TOP_ECO_CORES ?= 8
 
 # The engine as the top sees it: an abstract of its placed database through placement, which is
 # what ci builds, and of its routed one with its extracted parasitics from the clock tree on.
@@ -83,14 +85,21 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_ORFS) route
 
-# final report of the routed top, then the timing ECO by cell swaps
+# final report of the routed top, then the timing ECO: cell swaps, then clock pads and hold buffers
+# in two rounds, each extracted
 TOP_ECO := $(TOP_WORK)/results/asap7/fse_top/eco
 
 top-final: top-route
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	mkdir -p $(TOP_ECO)
 	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 5_route.sdc) $(TOP_ECO)/
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_SWAP_OUTPUT=6_0_swap
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fse_top/eco_balance.tcl RUN_LOG_NAME_STEM=6_0_balance \
+		ECO_INPUT=6_0_swap NUM_CORES=$(TOP_ECO_CORES)
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fse_top/eco_balance.tcl RUN_LOG_NAME_STEM=6_0_balance_again \
+		ECO_INPUT=6_final NUM_CORES=$(TOP_ECO_CORES)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 top-final-report: top-final

@@ -2,7 +2,8 @@
 # size and pin shapes, so that every wire still reaches its pins: faster flavours on setup paths and
 # for slow-slew drivers, a slower flavour for the launching flop of a hold miss. Repair with new
 # cells stopped the router with DRT-1231 on pins that its first routing had reached (fse_engine 14).
-# Written as 6_1_fill of its own variant, so that the flow's final report and GDS steps follow.
+# Written as 6_1_fill of its own variant, so that the flow's final report and GDS steps follow, or
+# under ECO_SWAP_OUTPUT ahead of a further step.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -142,5 +143,7 @@ if {[llength [$block getInsts]] != $cell_count} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# 6_1_fill, or another name where a level runs a further ECO step on the swapped database
+set output [expr {[info exists ::env(ECO_SWAP_OUTPUT)] ? $::env(ECO_SWAP_OUTPUT) : "6_1_fill"}]
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc

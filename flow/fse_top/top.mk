@@ -86,7 +86,8 @@ top-route: top-cts
 	$(TOP_ORFS) route
 
 # final report of the routed top, then the timing ECO: cell swaps, then clock pads and hold buffers
-# in two rounds, each extracted
+# in two rounds, each extracted. The second round repairs hold to 10 ps, since a net that the ECO
+# splits keeps its old extracted wire, and its timing was 7 ps off after routing (fse_top 12).
 TOP_ECO := $(TOP_WORK)/results/asap7/fse_top/eco
 
 top-final: top-route
@@ -99,7 +100,7 @@ top-final: top-route
 		ECO_INPUT=6_0_swap NUM_CORES=$(TOP_ECO_CORES)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fse_top/eco_balance.tcl RUN_LOG_NAME_STEM=6_0_balance_again \
-		ECO_INPUT=6_final NUM_CORES=$(TOP_ECO_CORES)
+		ECO_INPUT=6_final ECO_HOLD_MARGIN=10 NUM_CORES=$(TOP_ECO_CORES)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 top-final-report: top-final

@@ -142,8 +142,8 @@ corner, which is as late as the floorplan allows, because both trunks leave the 
    * - Segment
      - Budget
      - Limit
-     - Flat run 02, SS
-     - Flat run 02, FF
+     - Flat run 04, SS
+     - Flat run 04, FF
    * - top tree to each engine ``clk`` pin
      - 220 ps, all four within 15 ps
      -
@@ -155,34 +155,35 @@ corner, which is as late as the floorplan allows, because both trunks leave the 
      - 247 to 380 ps
      - 148 to 222 ps
    * - top tree to top sinks (flops and SRAM clock pins)
-     - the engines' window, middle on middle
+     - inside the engines' window, at most 100 ps before their latest sink
      -
-     - 395 to 543 ps
-     - 235 to 344 ps
+     - 417 to 544 ps
+     - 254 to 335 ps
    * - insertion, every sink
      - 580 ps
      - 595 ps
      - 571 ps
-     - 344 ps
+     - 339 ps
    * - skew across both levels
      - 100 ps
      - 100 ps
-     - 111 ps (miss)
-     - 74 ps
+     - 84 ps
+     - 47 ps
 
 The engine's budget is what its tree now gives in all four positions: 380 ps from its pin to its latest sink at SS and
 222 ps at FF, with its port budgets counted from the mean arrival at its own port registers, as the port table below
-gives them. The measured columns come from ``make flat-timing`` on the final layouts of fse_top 11 and fse_engine 14.
-The skew at SS is the late spread from the top's earliest gated group (the fault manager's prefetch queue entry 1, at
-460 ps) to the engines' latest sinks (571 ps). The engine's late window alone is about 62 ps at SS, so the top's window
-must lie inside the engines' to within about 40 ps for the sum to hold.
+gives them. The measured columns come from ``make flat-timing`` on the final layouts of fse_top 14 and fse_engine 14.
+The skew at SS is the late spread from the top's earliest sink (487 ps) to the engines' latest (571 ps). The top's
+routed ECO pads every group of its sinks that lies more than 92 ps before the engines' latest sink, which it estimates
+from the engines' pins and the slow view's longest clock path. Before it (flat 02) the top's earliest gated group
+arrived at 460 ps and the skew was 111 ps. The engine's late window alone is about 62 ps at SS.
 
 Partition budget in each position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine's budget must hold in each of its four placed positions. ``make flat-timing`` writes, for every instance,
 its ``clk`` pin arrival, the spread of its sinks and the worst slack through its input and output ports
-(``engine_ports.csv`` beside the clock budget). Flat run 02, functional mode, in ps with derates:
+(``engine_ports.csv`` beside the clock budget). Flat run 04, functional mode, in ps with derates:
 
 .. list-table::
    :header-rows: 1
@@ -195,25 +196,25 @@ its ``clk`` pin arrival, the spread of its sinks and the worst slack through its
    * - u_engine_0
      - 178 to 205 / 109 to 125
      - 247 to 380 / 148 to 222
-     - 169.3 / 116.8
-     - 31.4 / 18.1
+     - 169.9 / 116.2
+     - 30.2 / 17.6
    * - u_engine_1
      - 178 to 204 / 109 to 125
-     - 247 to 380 / 148 to 221
-     - 163.4 / 116.8
-     - 21.7 / 21.1
+     - 247 to 380 / 148 to 222
+     - 164.0 / 116.2
+     - 20.5 / 20.5
    * - u_engine_2
      - 174 to 200 / 106 to 122
-     - 247 to 380 / 148 to 221
-     - 177.6 / 248.4
-     - 18.6 / 28.0
+     - 247 to 379 / 148 to 221
+     - 176.4 / 248.1
+     - 26.1 / 25.1
    * - u_engine_3
      - 174 to 200 / 106 to 122
-     - 247 to 380 / 148 to 221
-     - 177.3 / 248.3
-     - 17.8 / 27.1
+     - 247 to 379 / 148 to 221
+     - 176.1 / 247.9
+     - 29.5 / 7.1
 
-Every position meets the budget with at least 116 ps of setup at SS and 17 ps of hold at FF at its ports. Shift mode
+Every position meets the budget with at least 116 ps of setup at SS and 7 ps of hold at FF at its ports. Shift mode
 gives the same hold and over 7 ns of setup.
 
 Clock structure
@@ -243,6 +244,12 @@ the trunks and the engines' trees from SS to FF, where a line of BUFx2 let the t
 with the default width, since ASAP7 allows only the widths of its width tables. With default rules, the west trunk,
 routed beside the elbow's signal wires, had 2.5 times the south trunk's capacitance and reached its engines 26 ps
 later (fse_top 06). The fault-list banks are hung on the top's tree like the value banks.
+
+The balancing before routing works on placement estimates, and after routing the top's earliest groups arrived about
+25 ps before the rest. The top's ECO on the routed database therefore pads, with BUFx2 stages at the group's highest
+clock cell, every group of top sinks that lies more than 92 ps before the engines' latest sink, and then repairs hold
+with new buffers. A net that the ECO splits is timed without its new wire, so the step runs a second time on the
+extracted result of the first, to a hold margin of 10 ps (fse_top 12 to 14).
 
 The lane-load sideband ``load_*`` leaves the fault manager from one copy of its last register for each arm, as the
 broadcast does, so that no net runs from one register to all four engines. With a single copy, one INVx4 drove the

@@ -255,6 +255,54 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - not run
      - not run
      - not read
+   * - `fse_engine 16 <fse_engine_16_tree_study.rst>`_
+     - clock gates at the tree's root, four trees to global route; not kept
+     - -23.4 (global route, best tree)
+     - not read
+     - +3.0
+     - not read
+     - not run
+     - not read
+   * - `fse_top 12 <fse_top_12_eco_balance.rst>`_
+     - ECO on fse_top 11, clock pads and 2 hold buffers; whole sign-off (slack open)
+     - +22.5
+     - 0
+     - -16.3
+     - 0
+     - 0
+     - 3,021
+   * - `fse_top 13 <fse_top_12_eco_balance.rst>`_
+     - second ECO round on fse_top 12, hold to 4 ps; sign-off stopped after timing
+     - +23.9
+     - 0
+     - -2.6
+     - 0
+     - 0 (router)
+     - not read
+   * - `fse_top 14 <fse_top_12_eco_balance.rst>`_
+     - second ECO round on fse_top 12, hold to 10 ps; SIGNOFF PASS
+     - +27.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 3,031
+   * - `flat 03 <flat_04.rst>`_
+     - flat timing of fse_top 13 and fse_engine 14
+     - +5.3
+     - 0
+     - -2.6
+     - not run
+     - not run
+     - not read
+   * - `flat 04 <flat_04.rst>`_
+     - flat timing of fse_top 14 and fse_engine 14, PASS
+     - +5.6
+     - 0
+     - +0.5
+     - not run
+     - not run
+     - not read
 
 Runs from fse_engine 13 and fse_top 05 on take their figures from ``signoff run`` where it was run (timing at SS for
 setup and the worst corner for hold, cell area from the placement check), and DRC counts the router's and the sign-off

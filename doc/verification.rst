@@ -306,7 +306,9 @@ in 8 chains of at most 889, and 32,284 flops in the whole slice), ``make xcheck`
 area-checks`` passed at both levels, ``make clock-slew`` had no limit to measure, and ``make ir-cells`` and ``make
 flat-timing`` failed with the figures in the sign-off pending list (flat 01). On the final layouts of fse_engine 14 and
 fse_top 11, ``make area-checks LEVEL=top``, ``make clock-slew`` and ``make ir-cells`` (0.64% VDD, 0.79% VSS) passed, and
-``make flat-timing`` failed on the skew at SS and the top's one hold endpoint at FF (flat 02).
+``make flat-timing`` failed on the skew at SS and the top's one hold endpoint at FF (flat 02). On the final layouts of
+fse_engine 14 and fse_top 14, after the top's ECO with new cells, ``make flat-timing`` passed (flat 04), and ``make
+area-checks LEVEL=top``, ``make ir-cells``, ``make clock-slew``, ``make scan-sim`` and ``make xcheck`` passed.
 
 Each script was seen to fail once on a spoiled copy of its input. ``make ir-cells`` fails on a missing sign-off folder and on a limit of 1.0%.
 ``flat_report.py`` fails on a session whose engine port slacks are missing (``lacks the port slacks of some engine``).

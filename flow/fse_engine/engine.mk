@@ -61,14 +61,16 @@ engine-picture: engine-place
 		openroad -no_init -exit flow/fse_engine/picture.tcl
 
 # clock arrival by kind of sink and corner, from the extracted final layout
-engine-clock: engine-final
+engine-clock: $(ENGINE_ECO)/6_final.odb
 	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fse_engine/report_clock.tcl RUN_LOG_NAME_STEM=report_clock \
 		REPORT_STAGE=6_final REPORT_SDC=$(CURDIR)/constraints/fse_engine.sdc
 
-engine-routed-picture: engine-final
+engine-routed-picture: $(ENGINE_ECO)/6_final.odb
 	PICTURE_ODB=$(ENGINE_ECO)/6_final.odb PICTURE_PNG=runs/fse_engine_routed.png \
 		openroad -no_init -exit flow/fse_engine/picture.tcl
 
-# whole sign-off of the routed engine
-engine-signoff: engine-final
+# Whole sign-off of the routed engine. Like the other readers of the final layout, it builds the
+# layout only when it is missing: the final steps always run again, and a new engine layout makes
+# the top's views stale, which restarts the top from synthesis.
+engine-signoff: $(ENGINE_ECO)/6_final.odb
 	$(SIGNOFF) run signoff/fse_engine.toml --record --out build/signoff/fse_engine

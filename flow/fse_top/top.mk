@@ -103,13 +103,13 @@ top-final: top-route
 		ECO_INPUT=6_final ECO_HOLD_MARGIN=10 NUM_CORES=$(TOP_ECO_CORES)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
-top-final-report: top-final
+top-final-report: $(TOP_ECO)/6_final.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fse_top/report_interfaces.tcl RUN_LOG_NAME_STEM=report_final \
 		REPORT_STAGE=6_final
 
-top-routed-picture: top-final
+top-routed-picture: $(TOP_ECO)/6_final.odb
 	PICTURE_ODB=$(TOP_ECO)/6_final.odb PICTURE_PNG=runs/fse_top_routed.png \
 		openroad -no_init -exit flow/fse_top/picture.tcl
 
-top-signoff: top-final
+top-signoff: $(TOP_ECO)/6_final.odb
 	$(SIGNOFF) run signoff/fse_top.toml --record --out build/signoff/fse_top

@@ -49,10 +49,13 @@ ci: test-model cases-check
 	exit $$status
 
 # Both levels to GDS, each level's whole sign-off, then the project's own checks. Every step runs,
-# and the target fails if any of them failed.
+# and the target fails if any of them failed. The top is built once the engine is, so it takes
+# more threads here; the detailed router gave the same result at 4 and 12.
+SIGNOFF_TOP_CORES = TOP_CORES=8 TOP_ECO_CORES=12
+
 signoff:
 	$(MAKE) engine-final
-	$(MAKE) top-final TOP_ENGINE_STAGE=6_final
+	$(MAKE) top-final TOP_ENGINE_STAGE=6_final $(SIGNOFF_TOP_CORES)
 	status=0; \
 	$(MAKE) engine-signoff || status=1; \
 	$(MAKE) top-signoff TOP_ENGINE_STAGE=6_final || status=1; \

@@ -303,6 +303,14 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - not run
      - not run
      - not read
+   * - `release run 01 <release_run_01.rst>`_
+     - ``make signoff`` from a clean checkout of a3d7ae7; engine SIGNOFF PASS, stopped at the top's sign-off
+     - +3.3 engine, +21.9 top (flow)
+     - 0
+     - +0.5 engine, -1.7 top (flow)
+     - 0
+     - 0
+     - not read
 
 Runs from fse_engine 13 and fse_top 05 on take their figures from ``signoff run`` where it was run (timing at SS for
 setup and the worst corner for hold, cell area from the placement check), and DRC counts the router's and the sign-off

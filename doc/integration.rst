@@ -423,7 +423,7 @@ Clock
 Every port budget of the plan counts from the mean clock arrival at the slice's own registers, not from the ``clk``
 pin. The memory controller's registers on both links and the control processor's registers that take the status
 outputs must therefore be clocked at that arrival. ``make views`` measures it from the ``clk`` pin, with an ideal edge
-there, in the sessions that write the top's Liberty views (``fse_top_clock_arrival.csv``):
+there, in the sessions that write the top's Liberty views (``fse_top_clock_arrival.csv``, views 03 of fse_top 14):
 
 .. list-table::
    :header-rows: 1
@@ -431,11 +431,11 @@ there, in the sessions that write the top's Liberty views (``fse_top_clock_arriv
    * - Corner
      - Mean register arrival after the ``clk`` pin (ps)
    * - SS
-     - 439.9
+     - 438.2
    * - TT
-     - 332.7
+     - 336.3
    * - FF
-     - 271.1
+     - 278.3
 
 Sign-off reports 23.8 ps more at SS for the same layout, because its constraints drive ``clk`` through a
 BUFx4_ASAP7_75t_L and count that buffer's delay as well.
@@ -536,10 +536,10 @@ M9 pins comes on top of both.
    * - fse_top, at the engines' nodes
      - 1.831
      - 1.837
-     - sign-off (fse_top 11)
+     - sign-off (fse_top 14)
    * - fse_top, its own cells and banks
      - 0.635
-     - 0.791
+     - 0.792
      - ``make ir-cells``, from sign-off's node voltages without the engines
 
 Sign-off's figure for the top draws each engine's whole current at one node on its M6 pins (fse_top 08), so its worst

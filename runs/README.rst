@@ -303,6 +303,14 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - not run
      - not run
      - not read
+   * - `views 03 <views_03.rst>`_
+     - hand-off views of fse_top 14 and fse_engine 14, read back
+     - +24.4 (top netlist on the views)
+     - not read
+     - +7.4
+     - not run
+     - not run
+     - not read
    * - `release run 01 <release_run_01.rst>`_
      - ``make signoff`` from a clean checkout of a3d7ae7; engine SIGNOFF PASS, stopped at the top's sign-off
      - +3.3 engine, +21.9 top (flow)

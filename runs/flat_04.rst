@@ -50,7 +50,10 @@ at a 4 ps hold margin), flat 04 that of fse_top 14 (second round at 10 ps), whic
      - 7.1
 
 The skew now rests on the engines' latest sinks (three flops of the lane file at 571.0 ps, 16 ps after the rest) and
-the top's earliest (487 ps). The least port hold is at u_engine_3's outputs (+7.1 ps at FF, +27.1 in flat 02); the cause of the drop was not
-traced. Every engine position keeps at least 116 ps of setup at SS. The worst setup path runs from the ``result_ready``
+the top's earliest (487 ps). The least port hold is at u_engine_3's outputs (+7.1 ps at FF, +27.1 in flat 02), from ``rec_data[17]`` to the record
+merge's ``gen_receive[3].data_q[17]``. That register's leaf buffer got two of the ECO's pads, and its clock arrives at
+321.8 ps at FF; the first pad, placed beside the leaf at the end of the tree's wire, takes 63 ps there from the
+driver's output, more than the round had timed. A separate session of ``make flat-timing``'s setup with
+``report_checks -through`` the engine's outputs gave this path. Every engine position keeps at least 116 ps of setup at SS. The worst setup path runs from the ``result_ready``
 port to the result FIFO's read index inside the top, and the worst hold is the engine's own +0.5 ps at FF (u_engine_0,
 bank 7's data input).

@@ -2,31 +2,10 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set failures {}
-
-# the first five failures of each topic are printed
-proc fail {topic message} {
-  global failures
-  dict incr failures $topic
-  if {[dict get $failures $topic] <= 5} {
-    puts "FAIL $topic: $message"
-  }
-}
-
-proc um {value} {
-  global dbu
-  return [format %.3f [expr {$value / $dbu}]]
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # settings of the flow, from its config.mk
-set settings {}
-set stream [open $::env(CHECK_CONFIG)]
-foreach line [split [read $stream] \n] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
-}
-close $stream
+set settings [read_settings [list $::env(CHECK_CONFIG)]]
 foreach name {MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CORE_AREA} {
   if {![dict exists $settings $name]} {
     fail config "$name is not set in $::env(CHECK_CONFIG)"
@@ -38,22 +17,7 @@ set limits_file [file join [file dirname [info script]] ../../signoff/[$block ge
 if {[info exists ::env(CHECK_LIMITS)]} {
   set limits_file $::env(CHECK_LIMITS)
 }
-set limits {}
-set section ""
-set stream [open $limits_file]
-foreach line [split [read $stream] \n] {
-  regsub {(^|\s+)#.*$} $line {} line
-  if {[regexp {^\s*\[\[(.+)\]\]\s*$} $line -> section]} {
-    dict lappend limits $section {}
-  } elseif {[regexp {^\s*\[(.+)\]\s*$} $line -> section]} {
-    dict set limits $section [list {}]
-  } elseif {$section ne "" && [regexp {^\s*(\w+)\s*=\s*"?([^"]*?)"?\s*$} $line -> key value]} {
-    set entries [dict get $limits $section]
-    lset entries end [dict replace [lindex $entries end] $key $value]
-    dict set limits $section $entries
-  }
-}
-close $stream
+set limits [read_limits $limits_file]
 set top_layer ""
 if {[dict exists $limits routing]} {
   set routing [lindex [dict get $limits routing] 0]
@@ -65,14 +29,7 @@ if {[$tech findLayer $top_layer] eq "NULL"} {
   puts "FAIL limits: no routing top_layer of the kit in $limits_file"
   exit 1
 }
-set area_goal ""
-if {[dict exists $limits goal]} {
-  foreach goal [dict get $limits goal] {
-    if {[dict exists $goal figure] && [dict get $goal figure] eq "die_area_um2" && [dict exists $goal max]} {
-      set area_goal [dict get $goal max]
-    }
-  }
-}
+set area_goal [limits_goal $limits die_area_um2]
 if {$area_goal eq ""} {
   fail limits "no die_area_um2 goal in $limits_file"
 }
@@ -99,9 +56,7 @@ if {$core_setting ne [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]}
 # die area against the goal
 set die_area [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]
 puts [format "die area %.1f um2, goal at most %s um2" $die_area $area_goal]
-if {$area_goal ne "" && $die_area > $area_goal} {
-  fail area [format "die area %.1f um2 misses the goal of at most %s um2" $die_area $area_goal]
-}
+verify_area_goal $die_area $area_goal
 
 # utilization
 set cell_area 0.0
@@ -164,15 +119,7 @@ for {set i 0} {$i + 1 < [llength $banks]} {incr i 2} {
     fail banks "[[lindex $banks $i] getName] and [[lindex $banks [expr {$i + 1}]] getName] do not face across a channel"
   }
 }
-for {set i 0} {$i < [llength $banks]} {incr i} {
-  for {set j [expr {$i + 1}]} {$j < [llength $banks]} {incr j} {
-    set a [[lindex $banks $i] getBBox]
-    set b [[lindex $banks $j] getBBox]
-    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
-      fail banks "[[lindex $banks $i] getName] overlaps [[lindex $banks $j] getName]"
-    }
-  }
-}
+verify_overlaps banks $banks
 
 # keep-out around the banks
 set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
@@ -257,25 +204,10 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net {VDD VSS} {
-  set layers {}
-  foreach bpin [[$block findBTerm $net] getBPins] {
-    foreach box [$bpin getBoxes] {
-      dict set layers [[$box getTechLayer] getName] 1
-    }
-  }
-  if {[dict keys $layers] ne $top_layer} {
-    fail ports "$net pins on [dict keys $layers], expected $top_layer only"
-  }
-}
+verify_supply_pins $top_layer
 
 # routing layers
-if {[dict get $settings MAX_ROUTING_LAYER] ne $top_layer} {
-  fail layers "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], expected $top_layer"
-}
-if {[$block getMaxRoutingLayer] != $top_level} {
-  fail layers "the database routes up to level [$block getMaxRoutingLayer], expected $top_layer"
-}
+verify_routing_limit $settings $top_layer $top_level
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -289,49 +221,10 @@ foreach net [$block getNets] {
 }
 
 # scan: every flop a scan flop, by the kit's cell names
-set scan_flops {}
-foreach inst $cells {
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
-    dict set scan_flops $inst 0
-  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
-    fail scan "[$inst getName] ($master) is not a rising-edge scan flop"
-  }
-}
-
-# loads of a net, through buffers
-proc reached {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[reached [$output getNet]]
-        }
-      }
-    } else {
-      lappend found $iterm
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend found $bterm
-    }
-  }
-  return $found
-}
+lassign [sort_sequentials $cells] scan_flops
 
 # scan enable reaches every scan flop
-set enabled {}
-foreach load [reached [[$block findBTerm scan_en] getNet]] {
-  if {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SE"} {
-    dict set enabled [$load getInst] 1
-  }
-}
+set enabled [scan_enabled SE]
 dict for {inst unused} $scan_flops {
   if {![dict exists $enabled $inst]} {
     fail scan "SE of [$inst getName] is not driven by scan_en"
@@ -346,19 +239,10 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set length 0
   set end ""
   while {1} {
-    set next {}
-    foreach load [reached $net] {
-      if {[string match *dbBTerm* $load] && [string match "scan_out*" [$load getName]]} {
-        lappend next $load
-      } elseif {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SI"} {
-        lappend next $load
-      }
-    }
-    if {[llength $next] != 1} {
-      fail scan "chain $chain branches or stops after $length flops ([llength $next] scan loads)"
+    set load [next_scan_load $net SI $chain $length]
+    if {$load eq ""} {
       break
     }
-    set load [lindex $next 0]
     if {[string match *dbBTerm* $load]} {
       set end [$load getName]
       break
@@ -376,37 +260,11 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
       break
     }
   }
-  if {$end ne "" && $end ne "scan_out\[$chain\]"} {
-    fail scan "chain $chain ends at $end"
-  }
-  if {$length > $chain_limit} {
-    fail scan "chain $chain has $length flops, more than $chain_limit"
-  }
+  verify_chain_end $chain $end $length $chain_limit
   lappend lengths $length
   incr chain
 }
-set unchained 0
-dict for {inst used} $scan_flops {
-  if {!$used} {
-    incr unchained
-  }
-}
 puts "scan: [dict size $scan_flops] scan flops, chains of [join $lengths {, }]"
-if {$chain == 0} {
-  fail scan "no scan_in ports"
-} elseif {$unchained} {
-  fail scan "$unchained scan flops on no chain"
-} elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1 + [tcl::mathfunc::max {*}$lengths] / 50} {
-  fail scan "chains are not balanced ([join $lengths {, }])"
-}
+verify_chains $scan_flops $lengths "no scan_in ports"
 
-dict for {topic count} $failures {
-  if {$count > 5} {
-    puts "FAIL $topic: [expr {$count - 5}] more"
-  }
-}
-if {[dict size $failures]} {
-  puts "check_floorplan: [tcl::mathop::+ {*}[dict values $failures]] failures"
-  exit 1
-}
-puts "check_floorplan: pass"
+report_failures check_floorplan

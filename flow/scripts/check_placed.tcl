@@ -3,16 +3,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set failures {}
-
-# the first five failures of each topic are printed
-proc fail {topic message} {
-  global failures
-  dict incr failures $topic
-  if {[dict get $failures $topic] <= 5} {
-    puts "FAIL $topic: $message"
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # The constraints are read as committed, since the flow's own copy has dropped any name that
 # matched nothing.
@@ -60,13 +51,4 @@ puts [format "placed timing: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-dict for {topic count} $failures {
-  if {$count > 5} {
-    puts "FAIL $topic: [expr {$count - 5}] more"
-  }
-}
-if {[dict size $failures]} {
-  puts "check_placed: [tcl::mathop::+ {*}[dict values $failures]] failures"
-  exit 1
-}
-puts "check_placed: pass"
+report_failures check_placed

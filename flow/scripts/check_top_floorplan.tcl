@@ -2,37 +2,10 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set failures {}
-
-# the first five failures of each topic are printed
-proc fail {topic message} {
-  global failures
-  dict incr failures $topic
-  if {[dict get $failures $topic] <= 5} {
-    puts "FAIL $topic: $message"
-  }
-}
-
-proc um {value} {
-  global dbu
-  return [format %.3f [expr {$value / $dbu}]]
-}
-
-proc overlaps {a b} {
-  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # settings of the flow, from config.mk and the outline it includes
-set settings {}
-foreach file $::env(CHECK_CONFIG) {
-  set stream [open $file]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-      dict set settings $name $value
-    }
-  }
-  close $stream
-}
+set settings [read_settings $::env(CHECK_CONFIG)]
 foreach name {DIE_AREA MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PLACE_DENSITY} {
   if {![dict exists $settings $name]} {
     fail config "$name is not set in $::env(CHECK_CONFIG)"
@@ -41,22 +14,7 @@ foreach name {DIE_AREA MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PLA
 }
 
 # the specification's layers and die area goal
-set limits {}
-set section ""
-set stream [open $::env(CHECK_LIMITS)]
-foreach line [split [read $stream] \n] {
-  regsub {(^|\s+)#.*$} $line {} line
-  if {[regexp {^\s*\[\[(.+)\]\]\s*$} $line -> section]} {
-    dict lappend limits $section {}
-  } elseif {[regexp {^\s*\[(.+)\]\s*$} $line -> section]} {
-    dict set limits $section [list {}]
-  } elseif {$section ne "" && [regexp {^\s*(\w+)\s*=\s*"?([^"]*?)"?\s*$} $line -> key value]} {
-    set entries [dict get $limits $section]
-    lset entries end [dict replace [lindex $entries end] $key $value]
-    dict set limits $section $entries
-  }
-}
-close $stream
+set limits [read_limits $::env(CHECK_LIMITS)]
 set top_layer ""
 set supply_layer ""
 if {[dict exists $limits routing]} {
@@ -70,14 +28,7 @@ if {[$tech findLayer $top_layer] eq "NULL" || [$tech findLayer $supply_layer] eq
   puts "FAIL limits: no routing top_layer and top_supply_layer of the kit in $::env(CHECK_LIMITS)"
   exit 1
 }
-set area_goal ""
-if {[dict exists $limits goal]} {
-  foreach goal [dict get $limits goal] {
-    if {[dict exists $goal figure] && [dict get $goal figure] eq "die_area_um2" && [dict exists $goal max]} {
-      set area_goal [dict get $goal max]
-    }
-  }
-}
+set area_goal [limits_goal $limits die_area_um2]
 if {$area_goal eq ""} {
   fail limits "no die_area_um2 goal in $::env(CHECK_LIMITS)"
 }
@@ -149,9 +100,7 @@ puts "die [um [$die dx]] x [um [$die dy]] um, notch's inner corner at [um $corne
 set die_area [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]
 set outline_area [expr {$die_area - [$notch dx] * double([$notch dy]) / $dbu / $dbu}]
 puts [format "die area %.1f um2 (bounding box, the L itself %.1f um2), goal at most %s um2" $die_area $outline_area $area_goal]
-if {$area_goal ne "" && $die_area > $area_goal} {
-  fail area [format "die area %.1f um2 misses the goal of at most %s um2" $die_area $area_goal]
-}
+verify_area_goal $die_area $area_goal
 
 # utilization
 set cell_area 0.0
@@ -258,13 +207,7 @@ foreach inst $placed {
     fail macros "[$inst getName] lies outside the die or in the notch"
   }
 }
-for {set i 0} {$i < [llength $placed]} {incr i} {
-  for {set j [expr {$i + 1}]} {$j < [llength $placed]} {incr j} {
-    if {[overlaps [[lindex $placed $i] getBBox] [[lindex $placed $j] getBBox]]} {
-      fail macros "[[lindex $placed $i] getName] overlaps [[lindex $placed $j] getName]"
-    }
-  }
-}
+verify_overlaps macros $placed
 
 # Engines that face each other, side by side or stacked, leave a plain channel between them.
 # Stacked engines must also face with their port edges, which clk marks.
@@ -376,25 +319,10 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net {VDD VSS} {
-  set layers {}
-  foreach bpin [[$block findBTerm $net] getBPins] {
-    foreach box [$bpin getBoxes] {
-      dict set layers [[$box getTechLayer] getName] 1
-    }
-  }
-  if {[dict keys $layers] ne $supply_layer} {
-    fail ports "$net pins on [dict keys $layers], expected $supply_layer only"
-  }
-}
+verify_supply_pins $supply_layer
 
 # routing layers: signals up to the top layer, only supplies above it
-if {[dict get $settings MAX_ROUTING_LAYER] ne $top_layer} {
-  fail layers "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], expected $top_layer"
-}
-if {[$block getMaxRoutingLayer] != $top_level} {
-  fail layers "the database routes up to level [$block getMaxRoutingLayer], expected $top_layer"
-}
+verify_routing_limit $settings $top_layer $top_level
 foreach master [dict keys $macros] {
   foreach mterm [[[lindex [dict get $macros $master] 0] getMaster] getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} {
@@ -452,52 +380,10 @@ if {[dict size $supply_levels] && [tcl::mathfunc::max {*}[dict keys $supply_leve
 }
 
 # scan: every flop a scan flop, by the kit's cell names
-set scan_flops {}
-set gates {}
-foreach inst $cells {
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
-    dict set scan_flops $inst 0
-  } elseif {[string match ICG* $master]} {
-    lappend gates $inst
-  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
-    fail scan "[$inst getName] ($master) is not a rising-edge scan flop"
-  }
-}
-
-# loads of a net, through buffers
-proc reached {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[reached [$output getNet]]
-        }
-      }
-    } else {
-      lappend found $iterm
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend found $bterm
-    }
-  }
-  return $found
-}
+lassign [sort_sequentials $cells] scan_flops gates
 
 # scan enable reaches every scan flop, clock gate and engine
-set enabled {}
-foreach load [reached [[$block findBTerm scan_en] getNet]] {
-  if {[string match *dbITerm* $load] && [[$load getMTerm] getName] in {SE scan_en}} {
-    dict set enabled [$load getInst] 1
-  }
-}
+set enabled [scan_enabled {SE scan_en}]
 foreach inst [concat [dict keys $scan_flops] $gates [lmap name $engines {$block findInst $name}]] {
   if {![dict exists $enabled $inst]} {
     fail scan "the scan enable of [$inst getName] is not driven by scan_en"
@@ -521,20 +407,10 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set end ""
   set through ""
   while {$net ne "NULL"} {
-    set next {}
-    foreach load [reached $net] {
-      if {[string match *dbBTerm* $load] && [string match "scan_out*" [$load getName]]} {
-        lappend next $load
-      } elseif {[string match *dbITerm* $load] && ([[$load getMTerm] getName] eq "SI"
-          || [string match {scan_in*} [[$load getMTerm] getName]])} {
-        lappend next $load
-      }
-    }
-    if {[llength $next] != 1} {
-      fail scan "chain $chain branches or stops after $length flops ([llength $next] scan loads)"
+    set load [next_scan_load $net {SI scan_in*} $chain $length]
+    if {$load eq ""} {
       break
     }
-    set load [lindex $next 0]
     if {[string match *dbBTerm* $load]} {
       set end [$load getName]
       break
@@ -564,12 +440,7 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
       fail scan "chain $chain ends at [$inst getName] with QN open"
     }
   }
-  if {$end ne "" && $end ne "scan_out\[$chain\]"} {
-    fail scan "chain $chain ends at $end"
-  }
-  if {$length > $chain_limit} {
-    fail scan "chain $chain has $length flops, more than $chain_limit"
-  }
+  verify_chain_end $chain $end $length $chain_limit
   if {$through eq ""} {
     lappend lengths $length
   }
@@ -583,28 +454,7 @@ foreach name $engines {
     }
   }
 }
-set unchained 0
-dict for {inst used} $scan_flops {
-  if {!$used} {
-    incr unchained
-  }
-}
 puts "scan: [dict size $engine_chains] engine chains, [dict size $scan_flops] scan flops of the top in chains of [join $lengths {, }]"
-if {![llength $lengths]} {
-  fail scan "no chain of the top's own flops"
-} elseif {$unchained} {
-  fail scan "$unchained scan flops on no chain"
-} elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1 + [tcl::mathfunc::max {*}$lengths] / 50} {
-  fail scan "chains are not balanced ([join $lengths {, }])"
-}
+verify_chains $scan_flops $lengths "no chain of the top's own flops"
 
-dict for {topic count} $failures {
-  if {$count > 5} {
-    puts "FAIL $topic: [expr {$count - 5}] more"
-  }
-}
-if {[dict size $failures]} {
-  puts "check_top_floorplan: [tcl::mathop::+ {*}[dict values $failures]] failures"
-  exit 1
-}
-puts "check_top_floorplan: pass"
+report_failures check_top_floorplan

@@ -263,6 +263,14 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - not read
      - not run
      - not read
+   * - `fse_engine 17 <fse_engine_17_tree_study.rst>`_
+     - clock gates at a planned arrival, leaf groups aligned, five trees to global route; not built further
+     - +0.2 (global route)
+     - not read
+     - +1.9
+     - not read
+     - not run
+     - not read
    * - `fse_top 12 <fse_top_12_eco_balance.rst>`_
      - ECO on fse_top 11, clock pads and 2 hold buffers; whole sign-off (slack open)
      - +22.5

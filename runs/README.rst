@@ -264,7 +264,7 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - not run
      - not read
    * - `fse_engine 17 <fse_engine_17_tree_study.rst>`_
-     - clock gates at a planned arrival, leaf groups aligned, five trees to global route; not built further
+     - clock gates at a planned arrival, leaf groups aligned, seven variants to global route; not built further
      - +0.2 (global route)
      - not read
      - +1.9

@@ -327,6 +327,23 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - 0
      - 0
      - not read
+   * - `release run 02 <release_run_02.rst>`_
+     - ``make signoff`` from a clean checkout of 3cdf222, 4 h 57 min; SIGNOFF PASS at both levels, every project check
+       passed; release 1.0
+     - +3.3 engine, +27.2 top, +5.6 flat
+     - 0
+     - +0.5 engine, +7.4 top, +0.5 flat (FF)
+     - 0
+     - 0
+     - 5,500.0 engine, 3,031.3 top
+   * - `views 04 <views_04.rst>`_
+     - hand-off views of release run 02, read back
+     - +24.4 (top netlist on the views)
+     - not read
+     - +7.4
+     - not run
+     - not run
+     - not read
 
 Runs from fse_engine 13 and fse_top 05 on take their figures from ``signoff run`` where it was run (timing at SS for
 setup and the worst corner for hold, cell area from the placement check), and DRC counts the router's and the sign-off

@@ -26,15 +26,15 @@ fse_top,bench_workload_packets,39205
 fse_top,bench_workload_slot_fill,0.8956
 fse_top,bench_workload_slot_occupancy,0.9466
 fse_top,bench_workload_valid_slots,67743
-fse_top,cell_area_um2,3019.39
+fse_top,cell_area_um2,3031.31
 fse_top,core_area_um2,166237
 fse_top,die_area_um2,168045
 fse_top,excepted_endpoints,0
 fse_top,exceptions,1
-fse_top,hold_slack_ns,-0.0017
+fse_top,hold_slack_ns,0.007419
 fse_top,period_ns,0.9375
-fse_top,power_mw,275.272
-fse_top,setup_slack_ns,0.024262
+fse_top,power_mw,275.299
+fse_top,setup_slack_ns,0.027212
 fse_top,synth_cells,14134
 fse_top,timed_endpoints,17480
-fse_top,wire_length_um,309443
+fse_top,wire_length_um,309508

@@ -99,6 +99,11 @@ foreach net [clock_nets $block] {
   if {$driver eq "" || ![is_buffer $driver] || !$feeds_buffer} {
     continue
   }
+
+  # A gate's delay stages are BUFx2, so a bank leaf there would make the gate late.
+  if {[string match clklevel_* [$driver getName]]} {
+    continue
+  }
   set upstream $net
   while {![llength [$upstream getBTerms]]} {
     set source [driver_of $upstream]

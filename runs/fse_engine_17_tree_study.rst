@@ -90,3 +90,6 @@ sign-off, with the long gated branches (the write queue's and the lanes' expiry 
 can be clocked at the planned arrival, the free flops' 7 to 9 BUFx2 pads a leaf traded for a shorter insertion, and a
 decision whether the bank lead of 20 ps stays. The study's scripts repeat some small procs of
 ``flow/scripts/cts_balance.tcl`` and of one another, left as run.
+
+This tree was later taken into the engine's flow with one fix, and the study's other variants were removed
+(fse_engine 18).

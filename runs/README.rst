@@ -344,6 +344,14 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - not run
      - not run
      - not read
+   * - `fse_engine 18 <fse_engine_18_gate_level.rst>`_
+     - fse_engine 17's tree in the flow, bank leaves off the gates' stages, built by release run 03; SIGNOFF PASS
+     - +5.4
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 5,364.0
 
 Runs from fse_engine 13 and fse_top 05 on take their figures from ``signoff run`` where it was run (timing at SS for
 setup and the worst corner for hold, cell area from the placement check), and DRC counts the router's and the sign-off

@@ -345,13 +345,22 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - not run
      - not read
    * - `fse_engine 18 <fse_engine_18_gate_level.rst>`_
-     - fse_engine 17's tree in the flow, bank leaves off the gates' stages, built by release run 03; SIGNOFF PASS
+     - fse_engine 17's tree with bank leaves off the gates' stages, built by release run 03; SIGNOFF PASS; not kept
      - +5.4
      - 0
      - +0.8
      - 0
      - 0
      - 5,364.0
+   * - `release run 03 <release_run_03.rst>`_
+     - ``make signoff`` from a clean checkout of d784011 (fse_engine 18's tree); failed in the top's first ECO round
+       (DRT-1231), after the top's route ended with 4 shorts
+     - +5.4 engine, +47.0 top (flow, before the ECO)
+     - 0
+     - +0.8 engine, -19.0 top (flow, before the ECO)
+     - 0
+     - 0 engine, 4 top
+     - 5,364.0 engine
 
 Runs from fse_engine 13 and fse_top 05 on take their figures from ``signoff run`` where it was run (timing at SS for
 setup and the worst corner for hold, cell area from the placement check), and DRC counts the router's and the sign-off

@@ -91,5 +91,5 @@ can be clocked at the planned arrival, the free flops' 7 to 9 BUFx2 pads a leaf 
 decision whether the bank lead of 20 ps stays. The study's scripts repeat some small procs of
 ``flow/scripts/cts_balance.tcl`` and of one another, left as run.
 
-This tree was later taken into the engine's flow with one fix, and the study's other variants were removed
-(fse_engine 18).
+This tree, with one fix, was later routed and signed off at the engine level (fse_engine 18, built by
+``tree_study/level_config.mk``).

@@ -1,10 +1,12 @@
 fse_engine 18: clock gates at a planned arrival, routed and signed off
 =====================================================================
 
-This run takes the tree of fse_engine 17 into the engine's flow (``flow/fse_engine/clock_tree.tcl`` with
-``gate_level.tcl``, ``bank_leaves.tcl`` and ``align.tcl``) and builds the engine to GDS with it. It was built by
-release run 03, from a clean checkout of commit d784011 at 8 threads. The placement flow is unchanged, and the clock
-tree stage of the release run gave exactly the figures of a run from fse_engine 14's placed database.
+This run builds the engine to GDS with the tree of fse_engine 17, with one fix. It was built by release run 03, from
+a clean checkout of commit d784011, whose engine flow ran this tree (``clock_tree.tcl`` sourcing ``gate_level.tcl``,
+``bank_leaves.tcl`` and ``align.tcl``) at 8 threads. The placement flow is unchanged, and the clock tree stage of the
+release run gave exactly the figures of a run from fse_engine 14's placed database. Release run 03 then failed in the
+top's ECO, so the engine's flow went back to fse_engine 14's tree, and this tree is built again by
+``flow/fse_engine/tree_study/level_config.mk``.
 
 One fault of the study's tree was fixed first. ``bank_leaves.tcl`` runs after ``gate_level.tcl`` and took every
 buffer net below the port as a place for a bank's leaf, the BUFx2 stages at the gates' clock pins included. In
@@ -19,7 +21,7 @@ The bank leaves now skip the gates' delay stages. The same gate's clock pin then
 sinks are the operand registers behind the largest gate (384 flops, four buffers below it) at 382.4 ps. From the same
 placement, at 4 threads, and again in the release run at 8 threads, with the same figures:
 
-.. list-table:: At global route, SS with derates (``flow/fse_engine/measure_tree.tcl``)
+.. list-table:: At global route, SS with derates (``flow/fse_engine/tree_study/measure_tree.tcl``)
    :header-rows: 1
 
    * - Tree
@@ -101,8 +103,9 @@ Clock arrival at the extracted layout, from ``make engine-clock`` (a BUFx4 drivi
      - 63.1
      - 62.2
 
-``signoff run`` gave SIGNOFF PASS with 27 checks passed, and ``signoff run --release`` SIGNOFF PASS with 28. The
-worst setup path runs from ``rst_n`` to a lane gate's enable, as before.
+``signoff run`` on the release run's engine gave SIGNOFF PASS with 27 checks passed, and ``signoff run --release``
+SIGNOFF PASS with 28. The worst setup path runs from ``rst_n`` to a lane gate's enable, as before. The top was not
+completed with this engine (release run 03), so no flat timing was run on it.
 
 The gates are now at one depth band and the engine's late spread is 48.0 ps at SS, but the window from the earliest
 early arrival to the latest late one is still 90.7 ps against about 60 ps aimed. The earliest early sink is a bank,

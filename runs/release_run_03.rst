@@ -61,12 +61,14 @@ first ECO round padded four clock groups and repaired hold, then routed the whol
     [INFO DRT-0199]   Number of violations = 700.
     [ERROR DRT-1231] Pin u_record_merge.u_result.gen_entry\[11\].entry\[8\]$_DFF_P_/SE does not have access point
 
-The same error stopped the first form of the engine's ECO, on a scan-enable pin of an old flop (fse_engine 14). Its
-cause was not found in this run. The engine was signed off separately in the same clone (fse_engine 18: SIGNOFF PASS,
+The same error stopped the first form of the engine's ECO, on a scan-enable pin of an old flop (fse_engine 14). The
+top's ECO catches DRT-1231 and is meant to take up the pin's net and route again, but it reads the pin's name from the
+caught message, and that message holds only ``DRT-1231``: the pin is named in the log alone. So the retry never acted
+and the ECO stopped at once. Why the pin lost its access point was not found in this run. The engine was signed off separately in the same clone (fse_engine 18: SIGNOFF PASS,
 and ``signoff run --release`` SIGNOFF PASS with 28 checks). Not run: the top's second ECO round, the top's sign-off,
 flat timing, clock slew, area checks, IR at the top's cells, scan shift and the four-state run with the new engine.
 
 With the new engine the engines' latest sink, as the top's ECO estimates it, is 550.3 ps against 571 ps in release
 run 02. The next steps are the four shorts at the engine's edge and at the M6 blockage, read against the top's
-placement and the engine's abstract, and the pin access failure after the ECO's placement, before another clean
-``make signoff`` with this tree.
+placement and the engine's abstract, the ECO's handling of DRT-1231, and the cause of the lost access point, before
+another clean ``make signoff`` with this tree.

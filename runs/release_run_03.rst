@@ -35,7 +35,7 @@ tree of release 1.0.
      - 14:40
      - 4 clock pads, hold repaired to +4.0 ps; detailed route stopped with DRT-1231
 
-The top's detailed route had 6,923 violations after its first pass and 5 after its eleventh, and then stayed at 4 to 6
+The top's detailed route had 6,923 violations after its first pass and 5 after its twelfth, and then stayed at 4 to 6
 for the remaining passes, about 40 minutes of the 1 h 24 min. The four left are shorts:
 
 ::

@@ -1,5 +1,5 @@
 fse_engine 18: clock gates at a planned arrival, routed and signed off
-=====================================================================
+======================================================================
 
 This run builds the engine to GDS with the tree of fse_engine 17, with one fix. It was built by release run 03, from
 a clean checkout of commit d784011, whose engine flow ran this tree (``clock_tree.tcl`` sourcing ``gate_level.tcl``,

@@ -1,5 +1,5 @@
 Release run 03: make signoff of the engine's new tree, failed in the top's ECO
-============================================================================
+==============================================================================
 
 ``make signoff`` was started at 09:52 UTC in a fresh clone of commit d784011, with an empty build folder, at the
 makefile's thread counts. That commit's engine flow clocks the gates at a planned arrival and aligns the leaf groups

@@ -66,8 +66,9 @@ top's ECO catches DRT-1231 and is meant to take up the pin's net and route again
 caught message, and that message holds only ``DRT-1231``: the pin is named in the log alone. So the retry never acted
 and the ECO stopped at once. The round was run again on the same database outside the flow, with a copy of the script
 that reads the pin's name from the run's log when the caught message has none. It stopped at the same pin in the same
-pass and then took up the pin's net (``net3892``) and routed again. How that second detailed route ended was not known
-when this record was written. Why the pin lost its access point was not found in this run. The engine was signed off separately in the same clone (fse_engine 18: SIGNOFF PASS,
+pass and then took up the pin's net (``net3892``) and routed again. That second detailed route had 1,430, 1,403 and 1,399
+violations after its first three passes, against 715 and 700 in the first, and it was stopped there, so taking up the
+net is not the fix. Why the pin lost its access point was not found in this run. The engine was signed off separately in the same clone (fse_engine 18: SIGNOFF PASS,
 and ``signoff run --release`` SIGNOFF PASS with 28 checks). Not run: the top's second ECO round, the top's sign-off,
 flat timing, clock slew, area checks, IR at the top's cells, scan shift and the four-state run with the new engine.
 

@@ -46,7 +46,7 @@ export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(SHARED_FLOW_DIR)/connect_supplies.tcl
 
 # clock tree: strong LVT buffers, no balancing against the clock gates, which the POST_CTS_TCL
-# hook does instead, then timing repair after the constraints are read again
+# hook clocks at one planned arrival, then leaf groups aligned and timing repaired
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L

@@ -1,5 +1,5 @@
 # Clock tree figures of the engine at one corner, from a CTS or global-route database.
-# usage: TREE_ODB=... TREE_STAGE=cts|grt [TREE_CORNER=slow|fast] [TREE_GUIDES=...] openroad -no_init -exit measure_tree.tcl
+# usage: TREE_ODB=... TREE_STAGE=cts|grt [TREE_CORNER=slow|fast] [TREE_GUIDES=...] openroad -no_init -exit flow/fse_engine/measure_tree.tcl
 
 foreach name {TREE_ODB TREE_STAGE} {
   if {![info exists ::env($name)]} {
@@ -14,7 +14,7 @@ set corner [expr {[info exists ::env(TREE_CORNER)] ? $::env(TREE_CORNER) : "slow
 if {$corner ni {slow fast}} {
   error "measure_tree: TREE_CORNER must be slow or fast, not $corner"
 }
-set project [file normalize [file dirname [info script]]/../../..]
+set project [file normalize [file dirname [info script]]/../..]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # libraries

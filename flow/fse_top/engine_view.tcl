@@ -123,25 +123,37 @@ if {$corner eq "slow"} {
   set abstract $::env(VIEW_DIR)/fse_engine.lef
   write_abstract_lef -bloat_occupied_layers $abstract
 
+  # The abstract's obstructions cover the bounding box of the engine's shapes, which stops 0.27 um
+  # short of the outline on the east and west edges. The top's global router put guides into that
+  # strip, and the detailed router left shorts there, with vias through the obstruction's edge
+  # (release run 03). Every obstruction is widened to the whole outline; the signal pins sit on the
+  # north and south edges and were inside the obstructions already.
   # The top's build asks for M6 to be left open and holds it with routing blockages of its own. The
   # global router closes the top routing layer (M7) over any block that obstructs the layer below.
+  set file [open $abstract]
+  set text [read $file]
+  close $file
+  if {![regexp {\n  SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+    error "engine_view: no SIZE in $abstract"
+  }
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "engine_view: no OBS section in $abstract"
+  }
+  set obstructions [string range $text $start $end]
+  if {![regsub -all {RECT +[-0-9.]+ [-0-9.]+ [-0-9.]+ [-0-9.]+ ;} $obstructions \
+          "RECT  0 0 $width $height ;" obstructions]} {
+    error "engine_view: no obstruction rectangle in $abstract"
+  }
   if {[info exists ::env(VIEW_OPEN_LAYERS)]} {
-    set file [open $abstract]
-    set text [read $file]
-    close $file
-    set start [string first "\n  OBS\n" $text]
-    set end [string first "\n  END\n" $text $start]
-    if {$start < 0 || $end < 0} {
-      error "engine_view: no OBS section in $abstract"
-    }
-    set obstructions [string range $text $start $end]
     foreach layer $::env(VIEW_OPEN_LAYERS) {
       if {![regsub "\n +LAYER $layer ;(\n +RECT \[^\n\]*)+" $obstructions {} obstructions]} {
         error "engine_view: no $layer obstruction in $abstract"
       }
     }
-    set file [open $abstract w]
-    puts -nonewline $file [string replace $text $start $end $obstructions]
-    close $file
   }
+  set file [open $abstract w]
+  puts -nonewline $file [string replace $text $start $end $obstructions]
+  close $file
 }

@@ -77,4 +77,10 @@ ENGINE_GDS ?= $(PROJECT_ROOT)/build/fse_engine/results/asap7/fse_engine/eco/6_fi
 export ADDITIONAL_GDS = $(ENGINE_GDS)
 
 # global route
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# obstruction edges carried to the global router's GCell boundaries, and its grid checked after
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_check.tcl
+# The vertical channel west of u_engine_2 and u_engine_3 carries their buses, about 400 routes
+# across it against about 23 usable tracks a GCell column after derating; with the slivers
+# blocked the router left one overflow there after 30 rip-up passes and none after 60 (fse_top 15).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose

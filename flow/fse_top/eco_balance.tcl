@@ -265,6 +265,12 @@ foreach line [lrange [lsort -real -index 1 $still_early] 0 9] {
 utl::info FLW 945 [format "eco_balance: %d pad buffers, top's earliest sink now %.1f ps" $pad_count $earliest]
 report_slacks "after the pads"
 
+# Slew on the extracted wires. The repair before routing works on global route estimates, and two
+# nets of about 190 um around u_engine_1's east corner, driven by BUFx3, reached 393 ps at SS against
+# 320 ps in sign-off (fse_top 15). The flow's margins apply.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+report_slacks "after slew repair"
+
 # hold
 repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
 set left 0

@@ -176,7 +176,9 @@ gives them. The measured columns come from ``make flat-timing`` on the final lay
 The skew at SS is the late spread from the top's earliest sink (487 ps) to the engines' latest (571 ps). The top's
 routed ECO pads every group of its sinks that lies more than 92 ps before the engines' latest sink, which it estimates
 from the engines' pins and the slow view's longest clock path. Before it (flat 02) the top's earliest gated group
-arrived at 460 ps and the skew was 111 ps. The engine's late window alone is about 62 ps at SS.
+arrived at 460 ps and the skew was 111 ps. The engine's late window alone is about 62 ps at SS. These columns are release 1.0's, with fse_engine 14's tree. The flow now builds
+fse_engine 18's tree, whose sinks arrive 312.8 to 360.8 ps late after the engine's pin at SS (extracted, with derates),
+and no flat run has been made with it yet, since its top has not been signed off (fse_top 15 and 16).
 
 Partition budget in each position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,28 +224,38 @@ Clock structure
 
 Inside the engine the tree builder clocks the flops and the 210 clock gates with LVT buffers (BUFx24 at the root,
 BUFx12f and BUFx16f below) and clock wires estimated on M5. The builder hangs every gate on a leaf, so the branches
-behind the larger gates arrive about 130 ps after the free flops. The clock-tree hook moves the latest gates up to
-earlier inner nets, then pads the earlier groups of flops with buffers until every group arrives within a few
-picoseconds of the latest. The value banks are kept off the builder's tree and are hung on leaf buffers of their own,
-20 ps before the flops, since their inputs need 50 ps of hold at every corner and have most of a cycle of setup slack.
+behind the larger gates would end about 130 ps after the free flops. The clock-tree hook therefore clocks every gate
+at a planned arrival of 240 ps after the port, six or seven buffers down the tree, and a gate whose branch is longer
+than the 90th percentile branch earlier by the difference, so that every gated branch ends near the same time. Gates
+that the builder left early get BUFx2 stages at their clock pin, and gates left late move up to an earlier net of the
+tree within 30 um. The value banks are kept off the builder's tree and are hung on leaf buffers of their own, 20 ps
+before the mean flop arrival, since their inputs need 50 ps of hold at every corner and have most of a cycle of setup
+slack. A bank leaf is never hung on a gate's BUFx2 stages, which would make that gate late (fse_engine 18).
 
-The hook then reorders every scan chain along the tree. The chains are stitched by location at placement, before the
-tree exists, so neighbours in a chain would sit on different leaves and the derates would act on most of each shift
-path. In depth-first order of the tree, consecutive flops share a clock net, and hold repair needs about a fifth of the
-buffers (fse_engine 12).
+After the tree is legalized the hook aligns its leaf groups on one target, the 90th percentile of the flop groups'
+arrivals, with the banks the bank lead ahead of it. Every group more than 10 ps early gets BUFx2 pads ahead of its leaf
+buffer, and every leaf buffer then takes the LVT size that ends its group nearest the target. The target stays at the
+90th percentile rather than the latest group, so that the mean arrival, which the port delays follow, does not rise
+with a few late branches (fse_engine 17).
+
+Before the alignment the hook reorders every scan chain along the tree. The chains are stitched by location at
+placement, before the tree exists, so neighbours in a chain would sit on different leaves and the derates would act on
+most of each shift path. In depth-first order of the tree, consecutive flops share a clock net, and hold repair needs
+about a fifth of the buffers (fse_engine 12).
 
 At the top the four engine ``clk`` pins and the two fault-list banks are kept off the builder's tree. Each arm gets a
 trunk of its own from the notch's inner corner: BUFx12f buffers every 45 um up the strip beside the notch and along the
 channel between the arm's two engines, to a last buffer between their facing ``clk`` pins. The two trunks are 210 um
 long and are balanced to within 4 ps of each other at placement. The builder clocks the top's own flops and gates from
-the corner, and the hook balances them as in the engine and then adds a delay line ahead of their root until the middle
-of their arrival window meets the middle of the engines' sinks, at the engine pin arrival plus the mean of the shortest
-and longest clock paths of the engine's slow view. The delay line is made of the trunks' BUFx12f, so that it scales with
-the trunks and the engines' trees from SS to FF, where a line of BUFx2 let the top's registers lead the engines' by
-64 ps (flat run 01). The clock port's net, the trunks and the delay line are routed at twice the spacing of each layer,
-with the default width, since ASAP7 allows only the widths of its width tables. With default rules, the west trunk,
-routed beside the elbow's signal wires, had 2.5 times the south trunk's capacitance and reached its engines 26 ps
-later (fse_top 06). The fault-list banks are hung on the top's tree like the value banks.
+the corner. The hook moves the latest gates up to earlier inner nets, pads the earlier groups of flops with buffers
+until every group arrives within a few picoseconds of the latest, and then adds a delay line ahead of their root until
+the middle of their arrival window meets the middle of the engines' sinks, at the engine pin arrival plus the mean of
+the shortest and longest clock paths of the engine's slow view. The delay line is made of the trunks' BUFx12f, so that
+it scales with the trunks and the engines' trees from SS to FF, where a line of BUFx2 let the top's registers lead the
+engines' by 64 ps (flat run 01). The clock port's net, the trunks and the delay line are routed at twice the spacing of
+each layer, with the default width, since ASAP7 allows only the widths of its width tables. With default rules, the
+west trunk, routed beside the elbow's signal wires, had 2.5 times the south trunk's capacitance and reached its engines
+26 ps later (fse_top 06). The fault-list banks are hung on the top's tree like the value banks.
 
 The balancing before routing works on placement estimates, and after routing the top's earliest groups arrived about
 25 ps before the rest. The top's ECO on the routed database therefore pads, with BUFx2 stages at the group's highest

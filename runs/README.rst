@@ -345,7 +345,7 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - not run
      - not read
    * - `fse_engine 18 <fse_engine_18_gate_level.rst>`_
-     - fse_engine 17's tree with bank leaves off the gates' stages, built by release run 03; SIGNOFF PASS; not kept
+     - fse_engine 17's tree with bank leaves off the gates' stages, built by release run 03; SIGNOFF PASS; the flow builds it again from e8f2f5b
      - +5.4
      - 0
      - +0.8
@@ -361,6 +361,23 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - 0
      - 0 engine, 4 top
      - 5,364.0 engine
+   * - `fse_top 15 <fse_top_15_obstruction_edges.rst>`_
+     - the top around fse_engine 18 with the full-outline abstract and the obstruction edges on the global router's
+       grid; both ECO rounds; sign-off failed slew on two nets and was stopped after gatesim
+     - +21.3 (flow, after the ECO)
+     - 0
+     - +10.0 (flow, after the ECO)
+     - 0
+     - 0
+     - not read
+   * - `fse_top 16 <fse_top_15_obstruction_edges.rst>`_
+     - fse_top 15's route, ECO with the slew repair; its first round's route ended with 2 shorts
+     - +21.4 (flow, before the ECO's route)
+     - 0
+     - +5.2 (flow, before the ECO's route)
+     - 0
+     - 2
+     - not read
 
 Runs from fse_engine 13 and fse_top 05 on take their figures from ``signoff run`` where it was run (timing at SS for
 setup and the worst corner for hold, cell area from the placement check), and DRC counts the router's and the sign-off

@@ -5,8 +5,8 @@ This run builds the engine to GDS with the tree of fse_engine 17, with one fix. 
 a clean checkout of commit d784011, whose engine flow ran this tree (``clock_tree.tcl`` sourcing ``gate_level.tcl``,
 ``bank_leaves.tcl`` and ``align.tcl``) at 8 threads. The placement flow is unchanged, and the clock tree stage of the
 release run gave exactly the figures of a run from fse_engine 14's placed database. Release run 03 then failed in the
-top's ECO, so the engine's flow went back to fse_engine 14's tree, and this tree is built again by
-``flow/fse_engine/tree_study/level_config.mk``.
+top's ECO, so the engine's flow went back to fse_engine 14's tree for a while (commit 7b4b7ab); from commit e8f2f5b
+the flow builds this tree again, with the top's causes of that failure addressed in fse_top 15.
 
 One fault of the study's tree was fixed first. ``bank_leaves.tcl`` runs after ``gate_level.tcl`` and took every
 buffer net below the port as a place for a bank's leaf, the BUFx2 stages at the gates' clock pins included. In
@@ -21,7 +21,7 @@ The bank leaves now skip the gates' delay stages. The same gate's clock pin then
 sinks are the operand registers behind the largest gate (384 flops, four buffers below it) at 382.4 ps. From the same
 placement, at 4 threads, and again in the release run at 8 threads, with the same figures:
 
-.. list-table:: At global route, SS with derates (``flow/fse_engine/tree_study/measure_tree.tcl``)
+.. list-table:: At global route, SS with derates (``flow/fse_engine/measure_tree.tcl``)
    :header-rows: 1
 
    * - Tree

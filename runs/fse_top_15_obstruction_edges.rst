@@ -130,5 +130,8 @@ blockage that now carries its edge to the GCell boundary at 201.21 um. In the ha
 blocked, so a route cannot change between M5 and M7 there, but the global router does not count vias and puts such
 changes there; the detailed router moved two of them in fse_top 15's base route and none in this ECO. The M6
 blockages cover the halo so that the power grid's M6 straps stop where the engine's abstract used to stop them; for
-routing they need to cover only the outlines. A global route that cuts them back to the outlines after the grid is
-built was started as a study at the end of this run (not judged here).
+routing they need to cover only the outlines. As a study, a copy of ``grt_prepare.tcl`` cut them back to the outlines
+after the grid was built, on fse_top 15's placed and clock-tree database. Its global route had no overflow at 60
+passes, 32 carried edges instead of 34, and 254 M6 guides in the halo ring, where M6 is now open, against 94 in
+fse_top 15, where those guides lie under the blockage. Its hold repair took 88 s (293 buffers) against 759 s. Its
+detailed route was started at the end of this session and is not recorded here; the change is not in the flow.

@@ -93,7 +93,10 @@ the 10 ps margin and routed 71, 10, 5, 0:
     [INFO FLW-0949] eco_balance: 191 nets routed without their non-default rule
     [INFO FLW-0940] eco_balance: after hold repair, worst setup 21.3 ps, worst hold 10.0 ps
 
-The top's sign-off of that layout failed one check:
+The engine's sign-off was run again in the same clone, on the engine layout that release run 03 built: SIGNOFF PASS,
+27 checks, with fse_engine 18's figures (setup +5.35 ps, hold +0.77 ps, cell area 5,364 um2). ``runs/signoff.csv``
+keeps release 1.0's rows, since no top was signed off with this engine. The top's sign-off of that layout failed one
+check:
 
 ::
 

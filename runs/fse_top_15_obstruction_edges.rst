@@ -137,4 +137,13 @@ routing they need to cover only the outlines. As a study, a copy of ``grt_prepar
 after the grid was built, on fse_top 15's placed and clock-tree database. Its global route had no overflow at 60
 passes, 32 carried edges instead of 34, and 254 M6 guides in the halo ring, where M6 is now open, against 94 in
 fse_top 15, where those guides lie under the blockage. Its hold repair took 88 s (293 buffers) against 759 s. Its
-detailed route was started at the end of this session and is not recorded here; the change is not in the flow.
+detailed route (47 min at 8 threads) went 7,033, 806, 606, 31, 3, 3, then stayed at 1 from the 7th pass to the 48th:
+
+::
+
+    violation type: Metal Spacing
+        srcs: obstruction:  net:net4481
+        bbox = (202.2830, 173.8880) - (202.3200, 173.9200) on Layer M6
+
+an M6 wire end too close to the cut-back blockage at u_engine_2's west edge (x = 202.32 um). The change is not in the
+flow; the edge of the outline blockage on M6 needs the same care as the others.

@@ -77,6 +77,32 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
+# Nets that the input's detailed route left with violations lose their wires here and are routed
+# again from new guides. Once the router has left a net's guides, it can stay on one violation for
+# many passes: in fse_top 16's study an M6 via end 0.037 um from u_engine_2's outline stayed from
+# the 7th pass to the 64th. ECO_ROUTE_DRC names the input's report; an empty report names none.
+set marker_nets {}
+if {![info exists ::env(ECO_ROUTE_DRC)] || ![file readable $::env(ECO_ROUTE_DRC)]} {
+  utl::error FLW 959 "eco_balance: no detailed route report of the input (ECO_ROUTE_DRC)"
+}
+set file [open $::env(ECO_ROUTE_DRC)]
+set text [read $file]
+close $file
+set markers [regexp -all -line {^\s*violation type:} $text]
+foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 960 "eco_balance: $name of the input's route report is not in the design"
+  }
+  if {![$net isSpecial] && [lsearch -exact $marker_nets $name] < 0} {
+    lappend marker_nets $name
+  }
+}
+if {$markers && ![llength $marker_nets]} {
+  utl::error FLW 961 "eco_balance: the input's route has $markers violations and no signal net in them"
+}
+utl::info FLW 962 "eco_balance: the input's route has $markers violations; nets taken up: $marker_nets"
+
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -288,7 +314,7 @@ if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
 }
 
 # nothing new: the database is written back as it came
-if {[cell_count] == $cell_count} {
+if {[cell_count] == $cell_count && ![llength $marker_nets]} {
   utl::info FLW 957 "eco_balance: no cell added, nothing to route"
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -329,7 +355,7 @@ foreach net [$block getNets] {
       set touched 1
     }
   }
-  if {$touched} {
+  if {$touched || [lsearch -exact $marker_nets $name] >= 0} {
     incr rerouted [destroy_wire $net]
   }
 }
@@ -373,8 +399,13 @@ foreach pair $ruled_nets {
 set file [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
+# The first round may leave violations to the second, which takes their nets up again; the last
+# round must end clean.
 if {$violations} {
-  utl::error FLW 956 "eco_balance: the route ends with $violations violations"
+  if {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND)} {
+    utl::error FLW 956 "eco_balance: the route ends with $violations violations"
+  }
+  utl::warn FLW 963 "eco_balance: the route ends with $violations violations, left to the next round"
 }
 if {![design_is_routed]} {
   utl::error FLW 955 "eco_balance: nets are left unrouted"

@@ -19,6 +19,38 @@ source [file join [file dirname [info script]] grt_gcell.tcl]
 set gcell [grt_gcell_size]
 set die [$block getDieArea]
 
+# The power grid script holds M6 over each engine and its 1.08 um halo with a routing blockage, which
+# stops the channels' M6 straps at the halo. For routing, that blockage is cut back to the engine's
+# outline. With the halo blocked, the global router still put changes between M5 and M7 into the
+# halo ring, where the via needs an M6 landing that the blockage forbids, and the ECO's detailed
+# route stayed at 2 shorts there (fse_top 16). With the blockage cut back, the ring is open on every
+# layer, and the global route had no overflow (fse_top 16's study).
+set cut_back 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "fse_engine"} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} {
+      continue
+    }
+    if {[$outline xMin] >= [$box xMin] && [$outline xMax] <= [$box xMax] \
+          && [$outline yMin] >= [$box yMin] && [$outline yMax] <= [$box yMax]} {
+      set layer [$box getTechLayer]
+      odb::dbObstruction_destroy $obstruction
+      odb::dbObstruction_create $block $layer [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
+      utl::info FLW 1017 "grt_prepare: [$inst getName] M6 blockage cut back to its outline"
+      incr cut_back
+      break
+    }
+  }
+}
+if {$cut_back != 4} {
+  utl::error FLW 1018 "grt_prepare: $cut_back engine M6 blockages cut back, 4 expected"
+}
+
 # routing layers between the flow's lowest and highest
 set routing {}
 set inside 0

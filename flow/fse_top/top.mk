@@ -97,10 +97,12 @@ top-final: top-route
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_SWAP_OUTPUT=6_0_swap
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fse_top/eco_balance.tcl RUN_LOG_NAME_STEM=6_0_balance \
-		ECO_INPUT=6_0_swap NUM_CORES=$(TOP_ECO_CORES)
+		ECO_INPUT=6_0_swap ECO_ROUTE_DRC=$(TOP_WORK)/reports/asap7/fse_top/base/5_route_drc.rpt \
+		NUM_CORES=$(TOP_ECO_CORES)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/fse_top/eco_balance.tcl RUN_LOG_NAME_STEM=6_0_balance_again \
-		ECO_INPUT=6_final ECO_HOLD_MARGIN=10 NUM_CORES=$(TOP_ECO_CORES)
+		ECO_INPUT=6_final ECO_HOLD_MARGIN=10 ECO_ROUTE_DRC=$(TOP_WORK)/reports/asap7/fse_top/eco/6_0_eco_drc.rpt \
+		ECO_LAST_ROUND=1 NUM_CORES=$(TOP_ECO_CORES)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 top-final-report: $(TOP_ECO)/6_final.odb

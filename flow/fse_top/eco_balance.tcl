@@ -313,8 +313,22 @@ if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
   exit
 }
 
+# The slew repair sizes drivers up where they stand, and a locked cell made larger overlaps its
+# neighbours: in fse_top 17 the repair resized 2 cells in the first round and 7 in the second, and
+# the sign-off found overlaps at broadcast flops sized from SDFHx1 to SDFHx2, two shorts on M1 and
+# ACTIVE spacing errors. Every cell whose master
+# changed is unlocked, so that the detailed placement moves it to legal sites; its nets are then
+# routed again with the others.
+set resized 0
+foreach inst $locked {
+  if {[lindex [dict get $before_insts [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+utl::info FLW 964 "eco_balance: $resized resized cells unlocked for the detailed placement"
 # nothing new: the database is written back as it came
-if {[cell_count] == $cell_count && ![llength $marker_nets]} {
+if {[cell_count] == $cell_count && ![llength $marker_nets] && !$resized} {
   utl::info FLW 957 "eco_balance: no cell added, nothing to route"
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -324,6 +338,7 @@ if {[cell_count] == $cell_count && ![llength $marker_nets]} {
 }
 
 detailed_placement
+check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -178,7 +178,9 @@ routed ECO pads every group of its sinks that lies more than 92 ps before the en
 from the engines' pins and the slow view's longest clock path. Before it (flat 02) the top's earliest gated group
 arrived at 460 ps and the skew was 111 ps. The engine's late window alone is about 62 ps at SS. These columns are release 1.0's, with fse_engine 14's tree. The flow now builds
 fse_engine 18's tree, whose sinks arrive 312.8 to 360.8 ps late after the engine's pin at SS (extracted, with derates),
-and no flat run has been made with it yet, since its top has not been signed off (fse_top 15 and 16).
+With it, the flat run of fse_top 17 gave 239.8 to 354.5 ps from the engine's pin to its sinks at SS (145.9 to 222.0 ps
+at FF), insertion 545.7 ps, skew 82.6 ps at SS and 69.3 ps at FF, but it failed setup by 5.8 ps at SS from the
+``result_ready`` port, so these columns stay release 1.0's until a flat run passes with that tree.
 
 Partition budget in each position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

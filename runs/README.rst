@@ -378,6 +378,16 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - 0
      - 2
      - not read
+   * - `fse_top 17 <fse_top_17_m6_outline.rst>`_
+     - the top around fse_engine 18 with the M6 blockages cut back to the outlines, the base route's last violation
+       routed again by the ECO, resized cells placed again; SIGNOFF PASS; flat timing failed setup at SS (-5.8 ps
+       from ``result_ready``), every other project check passed
+     - +14.3 top, -5.8 flat
+     - 0 top, -11.5 flat
+     - +9.6 top, +0.8 flat (FF)
+     - 0
+     - 1 (route), 0 (ECO)
+     - 3,062.6
 
 Runs from fse_engine 13 and fse_top 05 on take their figures from ``signoff run`` where it was run (timing at SS for
 setup and the worst corner for hold, cell area from the placement check), and DRC counts the router's and the sign-off

@@ -297,6 +297,16 @@ report_slacks "after the pads"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 report_slacks "after slew repair"
 
+# Setup to a margin. The top's constraints time its ports from the register nearest the mean clock
+# arrival of the sinks that the top sees, its own: 502.5 ps at SS in fse_top 17. The flat run sees
+# the engines' 28,452 sinks too, and its reference arrives 20 ps later (522.5 ps), so paths from
+# the input ports have 20 ps less there: flat setup -5.8 ps from result_ready against +14.3 ps in
+# the top's sign-off (fse_top 17). Setup is repaired to ECO_SETUP_MARGIN on the top's own timing.
+# Buffers are kept, as in the flow, since every port needs its buffer.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 25.0}]
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
+report_slacks "after setup repair"
+
 # hold
 repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
 set left 0

@@ -298,12 +298,14 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 report_slacks "after slew repair"
 
 # Setup to a margin. The top's constraints time its ports from the register nearest the mean clock
-# arrival of the sinks that the top sees, its own: 502.5 ps at SS in fse_top 17. The flat run sees
-# the engines' 28,452 sinks too, and its reference arrives 20 ps later (522.5 ps), so paths from
-# the input ports have 20 ps less there: flat setup -5.8 ps from result_ready against +14.3 ps in
-# the top's sign-off (fse_top 17). Setup is repaired to ECO_SETUP_MARGIN on the top's own timing.
-# Buffers are kept, as in the flow, since every port needs its buffer.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 25.0}]
+# arrival of the sinks that the top sees, its own; the flat run sees the engines' 28,452 sinks too,
+# and its reference arrives later. In fse_top 17 the path from result_ready to the record merge's
+# read index had +24.5 ps in this script's timing (reference at 492.3 ps), +14.3 ps in the top's
+# sign-off (502.5 ps) and -5.8 ps in the flat run (522.5 ps), with the same required time in all
+# three. Setup is repaired to ECO_SETUP_MARGIN on the top's own timing: the 30 ps of that offset
+# and 10 ps for the new wires that this timing does not see extracted. Buffers are kept, as in the
+# flow, since every port needs its buffer.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 40.0}]
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
 report_slacks "after setup repair"
 

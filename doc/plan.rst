@@ -142,52 +142,51 @@ corner, which is as late as the floorplan allows, because both trunks leave the 
    * - Segment
      - Budget
      - Limit
-     - Flat run 04, SS
-     - Flat run 04, FF
+     - Flat run 05, SS
+     - Flat run 05, FF
    * - top tree to each engine ``clk`` pin
      - 220 ps, all four within 15 ps
      -
-     - 174 to 205 ps, late arrivals within 4 ps
-     - 106 to 125 ps, late arrivals within 3 ps
+     - 173 to 205 ps, late arrivals within 5 ps
+     - 106 to 126 ps, late arrivals within 4 ps
    * - engine pin to engine sinks (flops and SRAM clock pins)
-     - 380 ps at SS, 222 ps at FF
+     - 355 ps at SS, 222 ps at FF
      -
-     - 247 to 380 ps
-     - 148 to 222 ps
+     - 240 to 355 ps
+     - 146 to 222 ps
    * - top tree to top sinks (flops and SRAM clock pins)
      - inside the engines' window, at most 100 ps before their latest sink
      -
-     - 417 to 544 ps
-     - 254 to 335 ps
+     - 398 to 527 ps
+     - 235 to 332 ps
    * - insertion, every sink
      - 580 ps
      - 595 ps
-     - 571 ps
-     - 339 ps
+     - 546 ps
+     - 340 ps
    * - skew across both levels
      - 100 ps
      - 100 ps
-     - 84 ps
-     - 47 ps
+     - 83 ps
+     - 69 ps
 
-The engine's budget is what its tree now gives in all four positions: 380 ps from its pin to its latest sink at SS and
-222 ps at FF, with its port budgets counted from the mean arrival at its own port registers, as the port table below
-gives them. The measured columns come from ``make flat-timing`` on the final layouts of fse_top 14 and fse_engine 14.
-The skew at SS is the late spread from the top's earliest sink (487 ps) to the engines' latest (571 ps). The top's
-routed ECO pads every group of its sinks that lies more than 92 ps before the engines' latest sink, which it estimates
-from the engines' pins and the slow view's longest clock path. Before it (flat 02) the top's earliest gated group
-arrived at 460 ps and the skew was 111 ps. The engine's late window alone is about 62 ps at SS. These columns are release 1.0's, with fse_engine 14's tree. The flow now builds
-fse_engine 18's tree, whose sinks arrive 312.8 to 360.8 ps late after the engine's pin at SS (extracted, with derates),
-With it, the flat run of fse_top 17 gave 239.8 to 354.5 ps from the engine's pin to its sinks at SS (145.9 to 222.0 ps
-at FF), insertion 545.7 ps, skew 82.6 ps at SS and 69.3 ps at FF, but it failed setup by 5.8 ps at SS from the
-``result_ready`` port, so these columns stay release 1.0's until a flat run passes with that tree.
+The engine's budget is what its tree now gives in all four positions: 355 ps from its pin to its latest sink at SS and
+222 ps at FF (fse_engine 18; 380 ps at SS with fse_engine 14's tree), with its port budgets counted from the mean
+arrival at its own port registers, as the port table below gives them. The engine's sinks arrive 312.8 to 360.8 ps
+late after its pin at SS in its own extracted timing with derates, a late spread of 48.0 ps. The measured columns
+come from ``make flat-timing`` on the final layouts of fse_top 18 and fse_engine 18 (flat 05), which were built stage
+by stage in a working copy of the flow, not yet by one ``make signoff``; release 1.0's figures (flat 04, fse_engine
+14's tree) were 571 ps of insertion and 84 ps of skew at SS. The skew is the larger of the early and the late spreads
+over every sink of both levels. The top's routed ECO pads every group of its sinks that lies more than 92 ps before
+the engines' latest sink, which it estimates from the engines' pins and the slow view's longest clock path. Before
+it (flat 02) the top's earliest gated group arrived at 460 ps and the skew was 111 ps.
 
 Partition budget in each position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine's budget must hold in each of its four placed positions. ``make flat-timing`` writes, for every instance,
 its ``clk`` pin arrival, the spread of its sinks and the worst slack through its input and output ports
-(``engine_ports.csv`` beside the clock budget). Flat run 04, functional mode, in ps with derates:
+(``engine_ports.csv`` beside the clock budget). Flat run 05, functional mode, in ps with derates:
 
 .. list-table::
    :header-rows: 1
@@ -198,28 +197,28 @@ its ``clk`` pin arrival, the spread of its sinks and the worst slack through its
      - Setup, inputs / outputs, SS
      - Hold, inputs / outputs, worst of SS and FF
    * - u_engine_0
-     - 178 to 205 / 109 to 125
-     - 247 to 380 / 148 to 222
-     - 169.9 / 116.2
-     - 30.2 / 17.6
+     - 178 to 205 / 110 to 126
+     - 240 to 355 / 146 to 222
+     - 143.2 / 113.8
+     - 27.2 / 17.5
    * - u_engine_1
-     - 178 to 204 / 109 to 125
-     - 247 to 380 / 148 to 222
-     - 164.0 / 116.2
-     - 20.5 / 20.5
+     - 178 to 205 / 110 to 126
+     - 240 to 354 / 146 to 222
+     - 143.7 / 115.1
+     - 35.4 / 26.5
    * - u_engine_2
-     - 174 to 200 / 106 to 122
-     - 247 to 379 / 148 to 221
-     - 176.4 / 248.1
-     - 26.1 / 25.1
+     - 173 to 199 / 106 to 122
+     - 240 to 354 / 146 to 222
+     - 179.0 / 245.2
+     - 27.4 / 25.7
    * - u_engine_3
-     - 174 to 200 / 106 to 122
-     - 247 to 379 / 148 to 221
-     - 176.1 / 247.9
-     - 29.5 / 7.1
+     - 173 to 199 / 106 to 122
+     - 240 to 354 / 146 to 222
+     - 179.4 / 244.5
+     - 27.7 / 29.1
 
-Every position meets the budget with at least 116 ps of setup at SS and 7 ps of hold at FF at its ports. Shift mode
-gives the same hold and over 7 ns of setup.
+Every position meets the budget with at least 113 ps of setup at SS and 17 ps of hold at FF at its ports (flat 04,
+with fse_engine 14: 116 ps and 7 ps). Shift mode gives the same hold and over 7 ns of setup.
 
 Clock structure
 ~~~~~~~~~~~~~~~

@@ -388,6 +388,22 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - 0
      - 1 (route), 0 (ECO)
      - 3,062.6
+   * - `fse_top 18 <fse_top_17_m6_outline.rst>`_
+     - fse_top 17's second ECO round again, with setup repaired to a 40 ps margin; SIGNOFF PASS
+     - +36.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,062.6
+   * - `flat 05 <fse_top_17_m6_outline.rst>`_
+     - flat timing of fse_top 18 and fse_engine 18, PASS; insertion 545.7 ps, skew 82.6 ps SS / 69.3 ps FF
+     - +12.3
+     - 0
+     - +0.8
+     - not run
+     - not run
+     - not read
 
 Runs from fse_engine 13 and fse_top 05 on take their figures from ``signoff run`` where it was run (timing at SS for
 setup and the worst corner for hold, cell area from the placement check), and DRC counts the router's and the sign-off

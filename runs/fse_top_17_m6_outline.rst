@@ -1,5 +1,5 @@
-fse_top 17: the top around fse_engine 18 with the M6 blockages cut back to the outlines
-=======================================================================================
+fse_top 17 and 18: the top around fse_engine 18 with the M6 blockages cut back to the outlines
+==============================================================================================
 
 fse_top 16's ECO stopped with 2 shorts under the M6 halo blockage west of u_engine_2 (``fse_top_15_obstruction_edges.rst``).
 This run takes the study of that record into the flow and carries the top around fse_engine 18 through both ECO
@@ -152,5 +152,43 @@ Against flat 04 (fse_engine 14), insertion is 25 ps shorter (545.7 against 571.0
 at SS, and the least engine port hold is +17.5 ps at FF against +7.1 ps. The worst hold, +0.8 ps at FF, lies inside
 the engines, at the write queue's ``entry_address[60]``, as in the engine's own sign-off.
 
-The ECO now repairs setup to a 25 ps margin on the top's own timing before it repairs hold, to cover the 20 ps by which
-the flat run's reference is later (fse_top 18).
+fse_top 18 and flat 05: setup to a margin in the ECO
+-----------------------------------------------------
+
+The ECO now repairs setup on the top's own timing before it repairs hold, to a margin of 40 ps
+(``ECO_SETUP_MARGIN``). The margin comes from the three timings of the same path on fse_top 17: its required time
+is the same in all of them (1,312.4 ps), and only the reference of the input delay moves, from 492.3 ps in the ECO's
+own timing (+24.5 ps) to 502.5 ps in the top's sign-off (+14.3 ps) and 522.5 ps in the flat run (-5.8 ps). 30 ps of
+the margin is that offset, and 10 ps is for the new wires that the ECO times before they are extracted. A first
+setting of 25 ps, from the sign-off's offset alone, would have left the flat run at about -5 ps, since the ECO
+already timed that path at +24.5 ps, and was not run through.
+
+fse_top 18 is the second ECO round run again on fse_top 17's first round with the 40 ps margin; the first round had
+run with 25 ps, which changed nothing there, since its worst setup was +32.4 ps. ``make signoff`` runs both rounds
+at 40 ps, so its first round can differ from this one. The setup repair found 9 endpoints under the margin, all from
+``result_ready``, and resized one cell, which took the worst setup from +24.5 to +45.6 ps in the ECO's timing; the
+round then placed 8 resized cells again, added 10 cells and routed 244, 1, 1, 0.
+
+::
+
+    [INFO RSZ-0094] Found 9 endpoints with setup violations.
+    [INFO FLW-0940] eco_balance: after setup repair, worst setup 45.6 ps, worst hold 6.3 ps
+    [INFO FLW-0940] eco_balance: after hold repair, worst setup 45.6 ps, worst hold 10.1 ps
+
+The top's sign-off: SIGNOFF PASS, 28 passed, setup +36.8 ps (fse_top 17: +14.3), hold +9.6 ps, cell area 3,062.6
+um2. Flat 05, ``make flat-timing`` on fse_top 18 and fse_engine 18:
+
+::
+
+    corner mode     setup WNS ps    setup TNS ps   hold WNS ps     hold TNS ps
+    SS     func             12.3             0.0          12.2             0.0
+    SS     shift          6954.3             0.0          12.2             0.0
+    FF     func            223.5             0.0           0.8             0.0
+    FF     shift          7161.0             0.0           0.8             0.0
+    flat_report: PASS
+
+The worst setup is now inside the engines, +12.3 ps at the enable of a lane's clock gate, and the worst hold +0.8 ps
+at FF at the write queue's ``entry_address[60]``, as in the engine's own sign-off. The clock figures and the engine
+ports' slacks are those of fse_top 17's flat run above, to the tenth of a ps, since the round changed no clock cell.
+Clock slew, area checks on both levels, IR at the top's cells (0.59% VDD, 0.89% VSS), scan shift and the four-state
+run passed on fse_top 18. ``runs/fse_top_routed.png`` is fse_top 18's layout (``make top-routed-picture``).

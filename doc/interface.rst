@@ -190,9 +190,10 @@ cycle after its record has been sent. A lane runs its fault until it is dropped,
 fault record. The top writes the record's entry into the list, forwards the record on the result link with the engine
 number, and frees the lane.
 
-The campaign ends when the scanner has passed the fault count, no fault waits to be loaded, no load or record is in
-flight, and every lane is free. ``status_busy`` then falls and ``status_done`` rises in the same cycle. A fault count of
-0 ends the campaign a few cycles after CONFIG.
+The campaign ends when the scanner has passed the fault count, no fault waits to be loaded, no load or fault record is
+in flight, and every lane is free. ``status_busy`` then falls and ``status_done`` rises in the same cycle. A fault count
+of 0 ends the campaign a few cycles after CONFIG. A packet accepted in cycle t is handled as during a campaign exactly
+when ``status_busy`` is high in cycle t+2.
 
 First detecting pattern
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,7 +220,8 @@ and all changes of the live flag happen when a packet passes E4, in packet order
      - Effect
    * - load into lane l
      - site, fault index written; armed set. If l is clean and the load's gate index is at or above the index of the
-       next slot that E1 compares, the first packet compared after the load carries a go-live mark for l.
+       next slot that E1 compares, the first packet of any opcode that passes E1 after the load carries a go-live
+       mark for l.
    * - BEGIN passes E1
      - the BEGIN takes the set of armed lanes with it
    * - BEGIN q passes E4
@@ -240,15 +242,15 @@ and all changes of the live flag happen when a packet passes E4, in packet order
 
 A lane is forced and compared only while live. Forcing pin 0, 1 or 2 replaces that operand's value in the lane by the
 polarity. Forcing the output replaces the result in the lane by the polarity, both for the write to the bank and for the
-compare. A detection is a live lane whose result, after forcing, differs from lane 0's in a slot with observe set.
+compare. A detection is a live lane whose result, after forcing, differs from lane 0's in a valid slot with observe set.
 
 A load that lands after a BEGIN passed E1, and whose lane is not clean or whose gate index is behind E1, goes live at
 the next BEGIN. The top loads only free lanes.
 
 A load lands at a clock edge. The packet in E1 in the cycle before that edge is compared against the old site
-registers, and the load's gate index is compared with the gate count after that packet. The go-live mark rides the
-first packet of any opcode that passes E1 after the edge. A BEGIN that passes E4 in the cycle before the edge sees the
-lane as it was before the load, so a load that lands in that cycle waits for the next BEGIN.
+registers, and the load's gate index is compared with the gate count after that packet. A BEGIN that passes E4 in the
+cycle before the edge sees the lane as it was before the load, so a load that lands in that cycle waits for the next
+BEGIN.
 
 Bank rule and write timing
 --------------------------
@@ -372,7 +374,8 @@ Top ports
    * - status_detected, status_undetected
      - out
      - 13, 13
-     - fault records of the campaign with each status; cleared by CONFIG start and reset
+     - fault records of the campaign with each status, counted as the top writes each entry, before the record
+       leaves; cleared by CONFIG start and reset
    * - status_pattern
      - out
      - 18
@@ -391,9 +394,9 @@ Instruction link flow
 ``instr_ready`` and ``result_valid`` are low from the third cycle with ``rst_n`` low, since ``rst_n`` is registered at
 the port. If R is the first cycle with ``rst_n`` high again, ``instr_ready`` may be low in cycles R to R+7 and is high
 from R+8. Otherwise it falls only when a LIST_READ or an error packet cannot be given a place in the result FIFO,
-which can happen only when the result link has been stalled. Fault records never hold the instruction link: they wait as pending lanes in their engines, and the result
-FIFO keeps places for the link's own records. With ``result_ready`` high and no reset, the slice accepts one packet in
-every cycle.
+because the FIFO is full or because a waiting fault record has the next place. Fault records alone never hold the
+instruction link, since the result FIFO keeps six places for link records. With ``result_ready`` high, no reset and no
+error packet, the slice accepts one packet in every cycle.
 
 Latencies
 ~~~~~~~~~
@@ -418,13 +421,16 @@ Cycle t is the cycle of the transfer, with empty FIFOs and no other record compe
    * - BEGIN or error packet accepted
      - ``status_pattern`` or ``status_error`` updated
      - t+3
+   * - CONFIG start
+     - ``status_busy`` high
+     - t+3
    * - CONFIG start with a fault count of 0
-     - ``status_busy`` high, then ``status_done`` high
-     - t+3, t+4
+     - ``status_done`` high
+     - t+4
 
-A fault count above 4,096 is taken as 4,096. ``status_done`` rises only once every record of the campaign has left on
-the result link, so a stalled result link delays the end of a campaign. CONFIG without start, outside a campaign, sets
-``P`` and the fault count for the next start.
+A fault count above 4,096 is taken as 4,096. ``status_done`` rises only once every fault record of the campaign has
+left on the result link. Error records of packets accepted during the campaign may leave after it. CONFIG without start,
+outside a campaign, sets ``P`` and the fault count for the next start.
 
 Order of results
 ~~~~~~~~~~~~~~~~
@@ -449,7 +455,7 @@ Where requests meet
      - the write goes first and the scanner waits; no fault is skipped or read twice
    * - fault-list bank
      - LIST_WRITE or LIST_READ and a campaign
-     - cannot meet: list packets during a campaign are errors, and a campaign ends only with no record in flight
+     - cannot meet: list packets during a campaign are errors, and a campaign ends only with no fault record in flight
    * - fault-list entry
      - LIST_WRITE then LIST_READ of one index
      - the read returns the written entry (packet order)
@@ -464,7 +470,8 @@ Where requests meet
      - all are taken; the order on the result link is free
    * - result FIFO
      - fault record and LIST_READ or error record
-     - all are kept; places are held for link records, so neither is lost
+     - all are kept, and the two kinds take turns: once a link record has entered the FIFO after the last fault
+       record, a waiting fault record holds back new link records until it has entered
    * - load sideband
      - loads to several engines
      - one load a cycle in all
@@ -474,12 +481,15 @@ Reset
 
 ``rst_n`` must be held low for at least 8 cycles at the top and at least 4 cycles at an engine. At its end every lane
 is free, every pipeline, write queue and FIFO is empty, the bank rule's history and the packet number are cleared, and
-the status outputs are zero. The fault list keeps its contents, so a campaign cut by a reset can be run again from the
-same list. No port takes a transfer while the logic behind it is in reset: ``instr_ready`` and ``result_valid`` are low,
-and an engine ignores ``bcast_valid`` and ``load_valid`` while ``rst_n`` is low. An engine's ``rec_valid`` is low from
-the first edge at which ``rst_n`` is low, and a record in the first cycle of a reset is dropped by the top, whose receive
-side is in reset in the same cycle. An engine takes a
-packet or load presented in the first cycle in which ``rst_n`` is high.
+the status outputs are zero. No port takes a transfer while the logic behind it is in reset: ``instr_ready`` and
+``result_valid`` are low, and an engine ignores ``bcast_valid`` and ``load_valid`` while ``rst_n`` is low. An engine's
+``rec_valid`` is low from the first edge at which ``rst_n`` is low, and a record in the first cycle of a reset is
+dropped by the top, whose receive side is in reset in the same cycle. An engine takes a packet or load presented in the
+first cycle in which ``rst_n`` is high.
+
+The fault list keeps its contents, so a campaign cut by a reset can be run again from the same list. Packets accepted in
+the first two cycles of a reset are lost. Every LIST_WRITE accepted before them has landed, as has the entry of every
+fault record that has left on the result link. An entry whose record had not left holds its old or its new value.
 
 Scan
 ----

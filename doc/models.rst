@@ -219,12 +219,8 @@ states before the first failure varies from run to run on two threads.
 Decisions and findings
 ----------------------
 
-The interface manual leaves these points open, and the models take them as follows. They should be added to the
-manual.
+The models take these points as follows.
 
-* The go-live mark rides on the first GATE packet that passes E1 after the load. BEGIN, END and NOP are not compared
-  and carry no mark. The gate count left over from an earlier campaign does no harm, because BEGIN 0 takes every lane
-  that is armed before it, and no lane goes live before BEGIN 0 reaches E4.
 * The gate index of the load is compared with the count after the packet that is at E1 in the cycle the load reaches
   the lane, and that packet is compared against the old site.
 * Reset leaves every lane clean.
@@ -300,6 +296,7 @@ What the models leave out
   the scanner wait for a record write.
 * The model holds one engine. The others appear only as sideband cycles not given to it and as cycles in which the
   record merge takes nothing.
+* The lane model marks GATE packets alone, since its stream has no NOP.
 * Lane values, the result link, the result FIFO, LIST_WRITE, LIST_READ, CONFIG, error packets and reset are not
   modelled. The status active is treated as pending.
 * The bank model has one read and one write per packet and does not model the bank-rule check of ``fse_link_in``.

@@ -65,8 +65,11 @@ Top level
 
 Every accepted packet is broadcast to the engines, whatever its opcode, so that the top and the engines count packets
 alike. A record waits in its engine as a pending flag on its lane, so a burst of records or a stalled result link never
-holds the instruction link. The result FIFO keeps places for the link's own records (LIST_READ responses and error
-records), and ``instr_ready`` falls only around reset and when such records pile up behind a stalled result link.
+holds the instruction link. The result FIFO keeps six places for the link's own records (LIST_READ responses and error
+records). Fault records and link records take turns at the FIFO: once a link record has entered after the last fault
+record, a waiting fault record holds back new link records until it has entered, so a steady stream of error packets
+cannot keep fault records out, and the end of a campaign waits only for fault records. ``instr_ready`` falls only around
+reset, when link records pile up behind a stalled result link, and while a fault record has its turn.
 
 Engine
 ------

@@ -40,15 +40,26 @@ check, of gate-level simulation or of a release.
        and the extra runs reset_sweep and reset_random
      - every generated case, review findings R1, R6, R8 to R10, R13, S1, S2 and S4 to S6, LIST_READ of the whole list after
        each campaign, END marks on lanes loaded just before END (P = 2), lanes dropped and reloaded within one pattern,
-       and the reset cases below
+       fault records and error records sharing a slow result link, and the reset cases below
+
+The top bench holds ``instr_ready`` high except around a reset, while link records wait behind a stalled result
+link, and for at most 16 cycles in a campaign while a fault record takes its turn at the result FIFO. It fails any
+fault record that leaves after ``status_done``. In the ``stall`` run, 20 faults that the first pattern detects are
+simulated while each pattern also gives error records and the compiler repeats its patterns until ``status_done``,
+once with two unknown opcodes per pattern and ``result_ready`` high one cycle in three, and once with a bank conflict
+per pattern and ``result_ready`` high one cycle in five. Every fault record and ``status_done`` must come within 2,000
+cycles of the CONFIG start. In the bench check of the commit that added these campaigns, ``status_done`` came 143 and
+183 cycles after it. On the RTL of release 1.0 the two campaigns stop after 8 and 10 fault records, and the run
+fails.
 
 Figures of the last runs: the top's workload run gives 1.000 instructions per cycle (also on short patterns), 419.1 lane
 evaluations per cycle and a lane occupancy of 0.947. Line and branch coverage is 100% at both levels, by the design's
-own runs alone. The fixed mutant draw catches 30 of 30 and 19 of 20 control mutants at the engine, and 30 of 30 and 18
+own runs alone. The fixed mutant draw catches 30 of 30 and 19 of 20 control mutants at the engine, and 30 of 30 and 19
 of 20 at the top, where one more control mutant is proved equivalent. The draw with seed 2 catches 28 of 30 and 20 of 20
-at the engine, and 26 of 30 and 20 of 20 at the top. The extra runs catch no mutant that the design's own runs miss. In
-the last bench check the design's own runs took 3.4 s together at the engine and 13.0 s at the top, and in the last
-coverage check the two extra runs took 0.2 s and 2.6 s.
+at the engine, and 26 of 30 and 20 of 20 at the top, on the RTL of release 1.0. The extra runs catch no mutant that the
+design's own runs miss. In the last bench check the design's own runs took 3.4 s together at the engine and 36.5 s at
+the top, on a machine that was also running a layout, and in the last coverage check the two extra runs took 0.2 s and
+2.6 s.
 
 Reset
 -----
@@ -258,9 +269,6 @@ The reset tests leave these cases open.
      - Reason
    * - ``reset_sweep`` and ``reset_random`` in the bench check, gate-level simulation and a release
      - they are an extra bench, since the top's own list holds twelve runs
-   * - a LIST_WRITE packet still in flight when a reset starts
-     - the interface manual does not say whether its write lands, so ``reset_random`` starts its first reset 20 cycles
-       after the setup
    * - the value of a bank row whose write was cut by a reset
      - the interface manual gives none, so only the bank-rule history is checked
    * - rec_ready in the first cycle after a reset

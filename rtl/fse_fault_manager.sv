@@ -16,7 +16,7 @@ module fse_fault_manager
   input  logic                  record_valid,
   input  logic [1:0]            record_engine,
   input  logic [56:0]           record_data,
-  input  logic                  merge_idle,
+  input  logic                  faults_idle,
   output logic [ENGINES-1:0]                  load_valid,
   output logic [ARMS-1:0][5:0]                load_lane,
   output logic [ARMS-1:0][FAULT_BITS-1:0]     load_fault,
@@ -359,6 +359,6 @@ module fse_fault_manager
   // campaign end
   assign campaign_end = running && scan_need == 2'b00 && bank_scan == 2'b00 && read_scan == 2'b00
                      && found_valid == 2'b00 && queue_count == 4'd0 && load_valid == '0 && &engine_free
-                     && bank_write == 2'b00 && merge_idle;
+                     && bank_write == 2'b00 && faults_idle;
 
 endmodule

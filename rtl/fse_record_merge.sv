@@ -17,7 +17,7 @@ module fse_record_merge
   output logic                     record_valid,
   output logic [1:0]               record_engine,
   output logic [56:0]              record_data,
-  output logic                     merge_idle,
+  output logic                     faults_idle,
   output logic                     result_valid,
   input  logic                     result_ready,
   output logic [63:0]              result_data
@@ -184,6 +184,7 @@ module fse_record_merge
   logic [63:0] result_head;
   logic        result_advance;
   logic        result_pop;
+  logic        result_fault;
 
   assign result_push = link_c_valid || merge_valid;
   assign result_push_data = link_c_valid ? link_c_record : {KIND_FAULT, 3'd0, merge_engine, merge_data};
@@ -202,7 +203,34 @@ module fse_record_merge
     .count     (result_count)
   );
 
-  assign link_places = result_free - 5'(link_c_valid) - 5'(merge_valid) - 5'(link_a_valid) - 5'(link_b_valid);
+  // Fault records and link records take turns. Once a link record has entered after the last fault
+  // record, a waiting fault record holds back new link records until it enters, so neither kind can
+  // keep the other out of the result FIFO however fast the link records come.
+  logic [4:0] fault_queued;
+  logic       links_queued;
+  logic       fault_turn;
+  logic       hold_links;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_queued <= '0;
+      fault_turn <= 1'b0;
+    end else begin
+      fault_queued <= fault_queued + 5'(merge_valid)
+                    - 5'(result_pop && result_head[RECORD_KIND_LSB +: 2] == KIND_FAULT);
+      if (pick) begin
+        fault_turn <= 1'b0;
+      end else if (link_c_valid) begin
+        fault_turn <= 1'b1;
+      end
+    end
+  end
+
+  assign links_queued = result_count != fault_queued || link_a_valid || link_b_valid || link_c_valid;
+  assign hold_links = fault_turn && receive_waiting != '0 && links_queued;
+
+  assign link_places = hold_links ? 5'd0
+                                  : result_free - 5'(link_c_valid) - 5'(merge_valid) - 5'(link_a_valid) - 5'(link_b_valid);
 
   // result_ready goes straight to the output register's load, since a registered copy would arrive a
   // cycle after the transfer it reports and the word would go out twice.
@@ -221,10 +249,12 @@ module fse_record_merge
   always_ff @(posedge clk) begin
     if (result_pop) begin
       result_data <= result_head;
+      result_fault <= result_head[RECORD_KIND_LSB +: 2] == KIND_FAULT;
     end
   end
 
-  assign merge_idle = receive_valid == '0 && receive_waiting == '0 && !merge_valid && result_count == 5'd0
-                   && !result_valid;
+  // link records may still be queued at the end of a campaign
+  assign faults_idle = receive_valid == '0 && receive_waiting == '0 && !merge_valid && fault_queued == 5'd0
+                    && !(result_valid && result_fault);
 
 endmodule

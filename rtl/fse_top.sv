@@ -100,7 +100,7 @@ module fse_top
   logic                  record_valid;
   logic [1:0]            record_engine;
   logic [56:0]           record_data;
-  logic                  merge_idle;
+  logic                  faults_idle;
   logic [ENGINES-1:0]    load_valid;
   logic [ARMS-1:0][5:0]            load_lane;
   logic [ARMS-1:0][FAULT_BITS-1:0] load_fault;
@@ -124,7 +124,7 @@ module fse_top
     .record_valid       (record_valid),
     .record_engine      (record_engine),
     .record_data        (record_data),
-    .merge_idle         (merge_idle),
+    .faults_idle        (faults_idle),
     .load_valid         (load_valid),
     .load_lane          (load_lane),
     .load_fault         (load_fault),
@@ -156,7 +156,7 @@ module fse_top
     .record_valid    (record_valid),
     .record_engine   (record_engine),
     .record_data     (record_data),
-    .merge_idle      (merge_idle),
+    .faults_idle     (faults_idle),
     .result_valid    (result_valid),
     .result_ready    (result_ready),
     .result_data     (result_data)

@@ -7,10 +7,12 @@ module fse_top_tb;
   localparam int READY_TOGGLE = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_LOW = 3;
+  localparam int READY_EVERY = 4;
   localparam int RESET_CYCLES = 8;
   localparam int TURNOVER_GAP = 600;
   localparam int REUSE_GAP = 200;
   localparam int END_MARK_GAP = 320;
+  localparam int TURN_CYCLES = 16;
 
   logic clk = 0;
   logic rst_n = 0;
@@ -84,6 +86,7 @@ module fse_top_tb;
   int gap_left = 0;
   int bubble_percent = 0;
   int ready_mode = READY_HIGH;
+  int ready_period = 1;
   bit holding = 0;
   packet_t hold_data;
   int hold_gap = 0;
@@ -102,6 +105,7 @@ module fse_top_tb;
   record_t link_care[$];
   int link_outstanding = 0;
   bit stall_since_empty = 0;
+  int turn_run = 0;
   record_t error_log[$];
   entry_t model_list[FAULTS];
   bit model_unsure[FAULTS];
@@ -113,6 +117,7 @@ module fse_top_tb;
   bit seen_busy = 0;
   bit done_may_fall = 0;
   int done_cycle = 0;
+  int done_records = 0;
   fse_campaign current;
   fse_campaign next_campaign;
   bit allowed[FAULTS];
@@ -128,6 +133,7 @@ module fse_top_tb;
   int ends_at_start = 0;
   int start_cycle = 0;
   int first_record_cycle = 0;
+  int last_record_cycle = 0;
 
   // previous cycle, for the stability rules
   bit previous_valid = 0;
@@ -328,6 +334,7 @@ module fse_top_tb;
     reported[index] = 1;
     if (campaign_records == 0)
       first_record_cycle = cycle;
+    last_record_cycle = cycle;
     campaign_records++;
     if (required[index])
       required_seen++;
@@ -378,9 +385,16 @@ module fse_top_tb;
         fail("status outputs not zero after reset");
     end
 
-    if (checking && high_run >= RESET_CYCLES && !instr_ready && !(link_outstanding > 0 && stall_since_empty))
-      fail($sformatf("instr_ready low with %0d link records waiting and %0s stall since", link_outstanding,
-                     stall_since_empty ? "a" : "no"));
+    // A fault record waiting in the merge also holds back new link records. With the result link flowing, that
+    // lasts until the packets already accepted have left the link stages and ten records have left the FIFO.
+    if (checking && high_run >= RESET_CYCLES && !instr_ready && !(link_outstanding > 0 && stall_since_empty)) begin
+      turn_run++;
+      if (!running || link_outstanding == 0 || turn_run > TURN_CYCLES)
+        fail($sformatf("instr_ready low with %0d link records waiting and %0s stall since", link_outstanding,
+                       stall_since_empty ? "a" : "no"));
+    end else begin
+      turn_run = 0;
+    end
 
     if (previous_valid && !previous_ready && rst_at[0]) begin
       if (!result_valid)
@@ -412,6 +426,7 @@ module fse_top_tb;
       if (seen_restart && status_done) begin
         running = 0;
         done_cycle = cycle;
+        done_records = campaign_records;
         if (required_count > 0 && !seen_busy)
           fail("campaign ended without status_busy");
         if (stop_on_done) begin
@@ -521,6 +536,7 @@ module fse_top_tb;
       READY_HIGH: result_ready = 1;
       READY_TOGGLE: result_ready = !result_ready;
       READY_RANDOM: result_ready = rng.below(2);
+      READY_EVERY: result_ready = cycle % ready_period == 0;
       default: result_ready = 0;
     endcase
     if (noise_on || reset_noise && !rst_n)
@@ -699,6 +715,9 @@ module fse_top_tb;
         end
       return;
     end
+    if (done_records != campaign_records)
+      fail($sformatf("campaign %s: %0d of %0d fault records after status_done", campaign.name,
+                     campaign_records - done_records, campaign_records));
     wait_cycles(6);
     if (status_detected != 13'(detected_count) || status_undetected != 13'(undetected_count))
       fail($sformatf("campaign %s: status counts %0d detected, %0d undetected, records give %0d and %0d",
@@ -839,6 +858,58 @@ module fse_top_tb;
     ready_mode = READY_RANDOM;
     wait_link(start, 8 * sent + 400);
     ready_mode = READY_HIGH;
+  endtask
+
+  // Twenty faults that the first pattern detects, while every pattern also gives error records and the result
+  // link takes a record only every few cycles. The compiler repeats its patterns until status_done, so the error
+  // records never stop, and the fault records and status_done must still come within a bound.
+  task automatic shared_result_link(int period, bit bank_slip);
+    fse_campaign campaign = new(bank_slip ? "shared_link_bank" : "shared_link_opcode");
+    bit [10:0] one = net(7, 0);
+    packet_t config_start[$];
+    int start;
+
+    start_reset(0);
+    end_reset();
+    error_log.delete();
+    campaign.fault_count = 20;
+    for (int i = 0; i < 32; i++) begin
+      campaign.list[i] = make_entry(0, PIN_OUT, 0, i < 20 ? STATUS_PENDING : STATUS_DETECTED, 0);
+      campaign.expected[i] = make_entry(0, PIN_OUT, 0, STATUS_DETECTED, 0);
+    end
+    for (int m = 0; m < 16; m++)
+      send(list_write_packet(m, campaign.list[2 * m], campaign.list[2 * m + 1]));
+    wait_sent();
+
+    campaign.stream.push_back(begin_packet(0));
+    campaign.stream.push_back(gate_packet(make_slot(1, 1, 8'hFF, one, one, one, net(0, 1)), empty_slot()));
+    if (bank_slip) begin
+      campaign.stream.push_back(gate_packet(make_slot(1, 0, 8'hFF, one, one, one, net(3, 1)),
+                                            make_slot(1, 0, 8'hFF, one, one, one, net(3, 2))));
+      campaign.stream.push_back(gate_packet(make_slot(1, 0, 8'hFF, one, one, one, net(5, 1)), empty_slot()));
+    end else begin
+      campaign.stream.push_back(unknown_packet(7 + rng.below(9), '0));
+      campaign.stream.push_back(unknown_packet(7 + rng.below(9), '0));
+    end
+    campaign.stream.push_back(end_packet());
+    foreach (campaign.stream[k])
+      campaign.gap.push_back(0);
+
+    ready_mode = READY_EVERY;
+    ready_period = period;
+    start = cycle;
+    config_start.push_back(config_packet(1, 20, 1));
+    run_campaign(campaign, config_start, 2000);
+    if (required_count != 20 || campaign_records != 20)
+      fail($sformatf("campaign %s: %0d fault records, %0d expected by the bench", campaign.name, campaign_records,
+                     required_count));
+    if (!running)
+      $display("campaign %s: result link one cycle in %0d, last fault record at %0d, status_done at %0d, %0d errors",
+               campaign.name, period, last_record_cycle - start, done_cycle - start, error_log.size());
+    ready_mode = READY_HIGH;
+    wait_link(cycle, 400);
+    error_log.delete();
+    check_status_after_stream();
   endtask
 
   // a reset that starts 0 to 11 cycles after a GATE, a LIST_READ and an unknown opcode are accepted, so that it
@@ -1231,6 +1302,8 @@ module fse_top_tb;
         stalled_link_records(0);
         stalled_link_records(1);
         check_status_after_stream();
+        shared_result_link(3, 0);
+        shared_result_link(5, 1);
       end
       "last_gate": last_gate_turnover();
       "reset_sweep": begin

@@ -320,6 +320,9 @@ area-checks LEVEL=top``, ``make ir-cells``, ``make clock-slew``, ``make scan-sim
 
 Each script was seen to fail once on a spoiled copy of its input. ``make ir-cells`` fails on a missing sign-off folder and on a limit of 1.0%.
 ``flat_report.py`` fails on a session whose engine port slacks are missing (``lacks the port slacks of some engine``).
+``scripts/xcheck.py`` with an empty ``--engine-netlist`` and ``--top-netlist build/none.v`` prints ``no netlist given``
+and ``no netlist at 'build/none.v'`` on the netlist rows and ends with ``xcheck: FAIL`` and exit status 1, and ``make
+xcheck`` without the synthesis results fails in the same way with exit status 2.
 For the ``scan_en`` assertion, ``make scan-sim
 SCAN_PLUSARGS=+scan_en_delay=5`` changes ``scan_en`` 5 ns after an edge instead of 0.1 ns, and both levels fail with
 ``SCAN FAIL 2 clock edges too soon after a change of scan_en``.

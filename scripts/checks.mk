@@ -20,8 +20,8 @@ latest_layout = $(firstword $(wildcard $(if $(2),$(2)/6_final.odb) \
 
 # four-state run after reset, on the RTL and on the synthesized netlists
 XCHECK_RTL ?= rtl
-XCHECK_ENGINE_NETLIST ?= $(firstword $(wildcard $(CHECKS_ENGINE_RESULTS)/1_synth.v $(CHECKS_ENGINE_RESULTS)/1_2_yosys.v))
-XCHECK_TOP_NETLIST ?= $(firstword $(wildcard $(CHECKS_TOP_RESULTS)/1_synth.v $(CHECKS_TOP_RESULTS)/1_2_yosys.v))
+XCHECK_ENGINE_NETLIST ?= $(CHECKS_ENGINE_RESULTS)/1_2_yosys.v
+XCHECK_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/1_2_yosys.v
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py --work $(CHECKS)/xcheck --rtl $(XCHECK_RTL) \

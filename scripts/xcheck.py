@@ -51,6 +51,19 @@ def simulate(work, label, bench, files):
     return "PASS", passed[-1].replace("XCHECK PASS ", "")
 
 
+def netlist_problem(path):
+    if not path:
+        return "no netlist given"
+    if not os.path.isfile(path):
+        return f"no netlist at '{path}'"
+    try:
+        with open(path) as stream:
+            stream.read(1)
+    except OSError as problem:
+        return f"cannot read '{path}', {problem.strerror}"
+    return None
+
+
 def models(work, label, netlists, srams):
     out = os.path.join(work, f"{label}_cells.v")
     command = [sys.executable, os.path.join(os.path.dirname(__file__), "cell_models.py"), "--out", out,
@@ -80,32 +93,34 @@ def main():
     results.append(("fse_top", "RTL", *simulate(work, "top_rtl", "fse_top_xcheck_tb",
                                                 top_rtl + [bank, fault_list, ICG_MODEL, "tb/fse_top_xcheck_tb.sv"])))
 
-    # netlists, where synthesis has written them
+    # synthesized netlists
     engine_netlist = arguments.engine_netlist
     top_netlist = arguments.top_netlist
-    if engine_netlist and os.path.isfile(engine_netlist):
+    engine_problem = netlist_problem(engine_netlist)
+    top_problem = netlist_problem(top_netlist)
+    if engine_problem:
+        results.append(("fse_engine", "netlist", "FAIL", engine_problem))
+    else:
         cells, problem = models(work, "engine_netlist", [engine_netlist], [bank])
         verdict = ("FAIL", problem) if problem else simulate(
             work, "engine_netlist", "fse_engine_xcheck_tb",
             [package, engine_netlist, cells, bank, ICG_MODEL, "tb/fse_engine_xcheck_tb.sv"])
         results.append(("fse_engine", os.path.basename(engine_netlist), *verdict))
+    if top_problem or engine_problem:
+        results.append(("fse_top", "netlist", "FAIL", top_problem or "no engine netlist to simulate inside the top"))
     else:
-        results.append(("fse_engine", "netlist", "NOT RUN", f"no synthesized netlist at '{engine_netlist}'"))
-    if top_netlist and os.path.isfile(top_netlist) and engine_netlist and os.path.isfile(engine_netlist):
         cells, problem = models(work, "top_netlist", [top_netlist, engine_netlist], [bank, fault_list])
         verdict = ("FAIL", problem) if problem else simulate(
             work, "top_netlist", "fse_top_xcheck_tb",
             [package, top_netlist, engine_netlist, cells, bank, fault_list, ICG_MODEL, "tb/fse_top_xcheck_tb.sv"])
         results.append(("fse_top", f"{os.path.basename(top_netlist)} with the engine's", *verdict))
-    else:
-        results.append(("fse_top", "netlist", "NOT RUN", f"no synthesized netlists at '{top_netlist}' and '{engine_netlist}'"))
 
     print(f"{'level':<12}{'design':<34}{'result':<9}detail")
     for level, design, verdict, detail in results:
         print(f"{level:<12}{design:<34}{verdict:<9}{detail}")
-    if any(verdict == "FAIL" for _level, _design, verdict, _detail in results):
+    if len(results) < 4 or any(verdict != "PASS" for _level, _design, verdict, _detail in results):
         sys.exit("xcheck: FAIL")
-    print("xcheck: PASS" + (", with runs not made" if any(r[2] != "PASS" for r in results) else ""))
+    print("xcheck: PASS")
 
 
 if __name__ == "__main__":

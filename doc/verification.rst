@@ -56,7 +56,7 @@ Figures of the last runs: the top's workload run gives 1.000 instructions per cy
 evaluations per cycle and a lane occupancy of 0.947. Line and branch coverage is 100% at both levels, by the design's
 own runs alone. The fixed mutant draw catches 30 of 30 and 19 of 20 control mutants at the engine, and 30 of 30 and 19
 of 20 at the top, where one more control mutant is proved equivalent. The draw with seed 2 catches 28 of 30 and 20 of 20
-at the engine, and 26 of 30 and 20 of 20 at the top, on the RTL of release 1.0. The extra runs catch no mutant that the
+at the engine, and 26 of 30 and 20 of 20 at the top. The extra runs catch no mutant that the
 design's own runs miss. In the last bench check the design's own runs took 3.4 s together at the engine and 36.5 s at
 the top, on a machine that was also running a layout, and in the last coverage check the two extra runs took 0.2 s and
 2.6 s.

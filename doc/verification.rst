@@ -105,14 +105,12 @@ start the reset instead in each cycle of a transfer's way through the pipeline.
      - ``rec_valid`` low from the first reset edge, and a load and an END offered in the last cycle of each reset in
        ``reset_sweep`` ignored
 
-After every reset the benches expect what the interface manual lists: every lane free, the pipelines and FIFOs empty,
-the bank-rule history and the packet number cleared, the status outputs zero and the fault list kept. The top bench
-fails a record of a packet accepted before the reset, an error record for a bank conflict that only a write from
-before the reset could cause, and a fault record before the next CONFIG start. An entry whose record had not left
-before the reset may hold its old or its new value, and LIST_READ after the restart must return the new one. A packet
-offered in the first two cycles of a reset can still be taken, since ``instr_ready`` falls only in the third, and is
-then lost with the reset. The top's ``reset_sweep`` therefore offers its packets from the third cycle, so that the
-packets in flight at the reset are only its own.
+After every reset the benches expect what the interface manual (Reset) lists. The top bench fails a record of a
+packet accepted before the reset, an error record for a bank conflict that only a write from before the reset could
+cause, and a fault record before the next CONFIG start. It takes either value for an entry whose record had not left
+before the reset, and holds the LIST_READ of the whole list after the restarted campaign against its final list. The
+top's ``reset_sweep`` offers its packets from the third cycle of the reset, when ``instr_ready`` has fallen, so that
+the packets in flight at the reset are only its own.
 
 .. list-table::
    :header-rows: 1

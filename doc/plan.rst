@@ -145,13 +145,13 @@ corner, which is as late as the floorplan allows, because both trunks leave the 
    * - Segment
      - Budget
      - Limit
-     - Flat run 05, SS
-     - Flat run 05, FF
+     - Release run 04, SS
+     - Release run 04, FF
    * - top tree to each engine ``clk`` pin
      - 220 ps, all four within 15 ps
      -
-     - 173 to 205 ps, late arrivals within 5 ps
-     - 106 to 126 ps, late arrivals within 4 ps
+     - 172 to 200 ps, late arrivals within 2 ps
+     - 106 to 123 ps, late arrivals within 1 ps
    * - engine pin to engine sinks (flops and SRAM clock pins)
      - 355 ps at SS, 222 ps at FF
      -
@@ -160,36 +160,35 @@ corner, which is as late as the floorplan allows, because both trunks leave the 
    * - top tree to top sinks (flops and SRAM clock pins)
      - inside the engines' window, at most 100 ps before their latest sink
      -
-     - 398 to 527 ps
-     - 235 to 332 ps
+     - 392 to 540 ps
+     - 243 to 332 ps
    * - insertion, every sink
      - 580 ps
      - 595 ps
-     - 546 ps
-     - 340 ps
+     - 541 ps
+     - 337 ps
    * - skew across both levels
      - 100 ps
      - 100 ps
      - 83 ps
-     - 69 ps
+     - 56 ps
 
 The engine's budget is what its tree now gives in all four positions: 355 ps from its pin to its latest sink at SS and
 222 ps at FF (fse_engine 18; 380 ps at SS with fse_engine 14's tree), with its port budgets counted from the mean
 arrival at its own port registers, as the port table below gives them. The engine's sinks arrive 312.8 to 360.8 ps
-late after its pin at SS in its own extracted timing with derates, a late spread of 48.0 ps. The measured columns
-come from ``make flat-timing`` on the final layouts of fse_top 18 and fse_engine 18 (flat 05), which were built stage
-by stage in a working copy of the flow, not yet by one ``make signoff``; release 1.0's figures (flat 04, fse_engine
-14's tree) were 571 ps of insertion and 84 ps of skew at SS. The skew is the larger of the early and the late spreads
-over every sink of both levels. The top's routed ECO pads every group of its sinks that lies more than 92 ps before
-the engines' latest sink, which it estimates from the engines' pins and the slow view's longest clock path. Before
-it (flat 02) the top's earliest gated group arrived at 460 ps and the skew was 111 ps.
+late after its pin at SS in its own extracted timing with derates, a late spread of 48.0 ps. The measured columns come
+from ``make flat-timing`` in release run 04, on the final layouts of release 1.1. Release 1.0's figures (flat 04,
+fse_engine 14's tree) were 571 ps of insertion and 84 ps of skew at SS. The skew is the larger of the early and the
+late spreads over every sink of both levels. The top's routed ECO pads every group of its sinks that lies more than 92
+ps before the engines' latest sink, which it estimates from the engines' pins and the slow view's longest clock path.
+Before it (flat 02) the top's earliest gated group arrived at 460 ps and the skew was 111 ps.
 
 Partition budget in each position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine's budget must hold in each of its four placed positions. ``make flat-timing`` writes, for every instance,
 its ``clk`` pin arrival, the spread of its sinks and the worst slack through its input and output ports
-(``engine_ports.csv`` beside the clock budget). Flat run 05, functional mode, in ps with derates:
+(``engine_ports.csv`` beside the clock budget). Release run 04, functional mode, in ps with derates:
 
 .. list-table::
    :header-rows: 1
@@ -200,27 +199,27 @@ its ``clk`` pin arrival, the spread of its sinks and the worst slack through its
      - Setup, inputs / outputs, SS
      - Hold, inputs / outputs, worst of SS and FF
    * - u_engine_0
-     - 178 to 205 / 110 to 126
+     - 173 to 200 / 107 to 123
      - 240 to 355 / 146 to 222
-     - 143.2 / 113.8
-     - 27.2 / 17.5
+     - 140.1 / 121.8
+     - 25.9 / 13.5
    * - u_engine_1
-     - 178 to 205 / 110 to 126
+     - 173 to 200 / 107 to 123
      - 240 to 354 / 146 to 222
-     - 143.7 / 115.1
-     - 35.4 / 26.5
+     - 174.6 / 138.9
+     - 32.0 / 13.0
    * - u_engine_2
-     - 173 to 199 / 106 to 122
+     - 173 to 199 / 107 to 122
      - 240 to 354 / 146 to 222
-     - 179.0 / 245.2
-     - 27.4 / 25.7
+     - 136.4 / 242.0
+     - 25.9 / 9.4
    * - u_engine_3
-     - 173 to 199 / 106 to 122
+     - 172 to 199 / 106 to 122
      - 240 to 354 / 146 to 222
-     - 179.4 / 244.5
-     - 27.7 / 29.1
+     - 135.7 / 241.0
+     - 25.0 / 9.0
 
-Every position meets the budget with at least 113 ps of setup at SS and 17 ps of hold at FF at its ports (flat 04,
+Every position meets the budget with at least 121 ps of setup at SS and 9 ps of hold at FF at its ports (flat 04,
 with fse_engine 14: 116 ps and 7 ps). Shift mode gives the same hold and over 7 ns of setup.
 
 Clock structure

@@ -314,7 +314,9 @@ flat-timing`` failed with the figures in the sign-off pending list (flat 01). On
 fse_top 11, ``make area-checks LEVEL=top``, ``make clock-slew`` and ``make ir-cells`` (0.64% VDD, 0.79% VSS) passed, and
 ``make flat-timing`` failed on the skew at SS and the top's one hold endpoint at FF (flat 02). On the final layouts of
 fse_engine 14 and fse_top 14, after the top's ECO with new cells, ``make flat-timing`` passed (flat 04), and ``make
-area-checks LEVEL=top``, ``make ir-cells``, ``make clock-slew``, ``make scan-sim`` and ``make xcheck`` passed.
+area-checks LEVEL=top``, ``make ir-cells``, ``make clock-slew``, ``make scan-sim`` and ``make xcheck`` passed. In
+release run 04, on the final layouts of release 1.1, every one of them passed at both levels, ``make xcheck`` on the
+RTL and on both synthesized netlists, and ``make clock-slew`` again with no limit to measure.
 
 Each script was seen to fail once on a spoiled copy of its input. ``make ir-cells`` fails on a missing sign-off folder and on a limit of 1.0%.
 ``flat_report.py`` fails on a session whose engine port slacks are missing (``lacks the port slacks of some engine``).

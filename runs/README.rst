@@ -404,6 +404,23 @@ flow's own at the last stage reached. DRC counts the detailed router's violation
      - not run
      - not run
      - not read
+   * - `release run 04 <release_run_04.rst>`_
+     - ``make signoff`` from a clean checkout of 0eff864 (turn-taking record merge, fse_engine 18 again), 5 h 07 min;
+       SIGNOFF PASS at both levels, every project check passed; release 1.1
+     - +5.4 engine, +53.1 top, +12.3 flat
+     - 0
+     - +0.8 engine, +9.9 top, +0.8 flat (FF)
+     - 0
+     - 0
+     - 5,364.0 engine, 2,956.8 top
+   * - `views 05 <views_05.rst>`_
+     - hand-off views of release run 04, read back
+     - +51.4 (top netlist on the views)
+     - not read
+     - +9.9
+     - not run
+     - not run
+     - not read
 
 Runs from fse_engine 13 and fse_top 05 on take their figures from ``signoff run`` where it was run (timing at SS for
 setup and the worst corner for hold, cell area from the placement check), and DRC counts the router's and the sign-off
@@ -429,6 +446,6 @@ The picture ``fse_top_placed.png`` is generated from the placed database of fse_
 ``make top-picture`` (flow/fse_top/picture.tcl). It shows the engines blue, the fault-list banks
 green, flops yellow, buffers and inverters light blue, other cells orange and the ports red.
 
-The pictures ``fse_engine_routed.png`` and ``fse_top_routed.png`` are generated from the final databases of fse_engine
-14 and fse_top 11 by ``make engine-routed-picture`` and ``make top-routed-picture TOP_ENGINE_STAGE=6_final``, with the
+The pictures ``fse_engine_routed.png`` and ``fse_top_routed.png`` are generated from the final databases of both
+levels in release run 04 by ``make engine-routed-picture`` and ``make top-routed-picture TOP_ENGINE_STAGE=6_final``, with the
 same colours as the placed pictures and without fill cells.

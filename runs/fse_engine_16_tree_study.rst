@@ -7,10 +7,11 @@ the clock port, and the spread comes from those pads. This study rebuilt the eng
 flow at 3 threads and tried trees with the gates at a planned depth, through the clock tree and global route only. No
 attempt was routed in detail or signed off.
 
-The attempts were measured by ``flow/fse_engine/tree_study/measure_tree.tcl`` at SS with the engine's derates, on
-placement parasitics after the tree and on global-route parasitics after global routing. Its arrivals include the
-port's driving cell (about 25 ps), which the flat run leaves out. It stops on a missing route, an ambiguous library, a
-sink without arrival or a bank off the tree, and was seen to stop on a tree database given as a global-route one.
+The attempts were measured by ``measure_tree.tcl`` (then in ``flow/fse_engine/tree_study``, now
+``flow/fse_engine/measure_tree.tcl``) at SS with the engine's derates, on placement parasitics after the tree and on
+global-route parasitics after global routing. Its arrivals include the port's driving cell (about 25 ps), which the flat
+run leaves out. It stops on a missing route, an ambiguous library, a sink without arrival or a bank off the tree, and
+was seen to stop on a tree database given as a global-route one.
 
 .. list-table:: At global route, SS with derates
    :header-rows: 1

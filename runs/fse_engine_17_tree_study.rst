@@ -1,19 +1,21 @@
 fse_engine 17: clock gates at a planned arrival and leaf groups aligned, judged at global route
 ===============================================================================================
 
-This study continued fse_engine 16 from the same placed database of the committed flow, at 3 threads, through the
-clock tree and global route only. It tried two things that fse_engine 16 had named: aligning the leaf groups after
+This study continued fse_engine 16 from the same placed database of the committed flow, at 3 threads, through the clock
+tree and global route only. It tried two things that fse_engine 16 had named: aligning the leaf groups after
 legalization rather than before it, and clocking every clock gate at one planned arrival in the middle of the tree
 instead of at its root. No attempt was routed in detail or signed off. The figures come from the unchanged
-``tree_study/measure_tree.tcl`` (SS with the engine's derates, the port's driving cell included).
+``measure_tree.tcl`` (SS with the engine's derates, the port's driving cell included). The scripts of this study then
+lay in ``flow/fse_engine/tree_study``; ``measure_tree.tcl``, ``align.tcl`` and ``gate_level.tcl`` now lie in
+``flow/fse_engine``, where the flow runs the last two.
 
-``tree_study/align.tcl`` measures each leaf group (a clock net that drives flop or bank clock pins) after the
-legalization of the tree, pads every group more than 10 ps early with BUFx2 ahead of its leaf buffer, then tries each
-leaf buffer at every LVT size from BUFx2 to BUFx24 and keeps the size that ends its group nearest the target, with the
-banks 20 ps ahead of the flops. Only new and resized cells are legalized. ``tree_study/gate_level.tcl`` clocks every
-gate at 240 ps after the port, or earlier by as much as its branch is longer than the 90th percentile branch, by
-BUFx2 stages at its clock pin, and moves late gates up to an earlier net of the register tree. The run kept here,
-fse_engine 17, is built by ``tree_study/level_config.mk``.
+``align.tcl`` measures each leaf group (a clock net that drives flop or bank clock pins) after the legalization of the
+tree, pads every group more than 10 ps early with BUFx2 ahead of its leaf buffer, then tries each leaf buffer at every
+LVT size from BUFx2 to BUFx24 and keeps the size that ends its group nearest the target, with the banks 20 ps ahead of
+the flops. Only new and resized cells are legalized. ``gate_level.tcl`` clocks every gate at 240 ps after the port, or
+earlier by as much as its branch is longer than the 90th percentile branch, by BUFx2 stages at its clock pin, and moves
+late gates up to an earlier net of the register tree. The run kept here, fse_engine 17, was built by
+``tree_study/level_config.mk``, which lay in the tree until commit e8f2f5b; the engine's own flow now builds this tree.
 
 .. list-table:: At global route, SS with derates
    :header-rows: 1

@@ -40,7 +40,8 @@ check, of gate-level simulation or of a release.
        and the extra runs reset_sweep and reset_random
      - every generated case, review findings R1, R6, R8 to R10, R13, S1, S2 and S4 to S6, LIST_READ of the whole list after
        each campaign, END marks on lanes loaded just before END (P = 2), lanes dropped and reloaded within one pattern,
-       fault records and error records sharing a slow result link, and the reset cases below
+       fault records and error records sharing a slow result link, faults that stay in their lanes for more than
+       4,096 cycles after the scanner has passed the fault count, and the reset cases below
 
 The top bench holds ``instr_ready`` high except around a reset, while link records wait behind a stalled result
 link, and for at most 16 cycles in a campaign while a fault record takes its turn at the result FIFO. It fails any
@@ -57,9 +58,9 @@ evaluations per cycle and a lane occupancy of 0.947. Line and branch coverage is
 own runs alone. The fixed mutant draw catches 30 of 30 and 19 of 20 control mutants at the engine, and 30 of 30 and 19
 of 20 at the top, where one more control mutant is proved equivalent. The draw with seed 2 catches 28 of 30 and 20 of 20
 at the engine, and 26 of 30 and 20 of 20 at the top. The extra runs catch no mutant that the
-design's own runs miss. In the last bench check the design's own runs took 3.4 s together at the engine and 36.5 s at
-the top, on a machine that was also running a layout, and in the last coverage check the two extra runs took 0.2 s and
-2.6 s.
+design's own runs miss. The design's own runs took 3.4 s together in the engine's last bench check. The runs of the
+top's last bench check took 33.0 s when repeated one after another on one core, beside a layout run. In the last
+coverage checks the two extra runs took 0.2 s and 2.6 s.
 
 Reset
 -----
@@ -257,6 +258,15 @@ These survivors are listed as found, with the reason where one is known.
      - was a gap, now caught by the ``lane_reuse`` run. With P = 2 every lane takes its first fault in a gap before
        END, and the top bench fails an undetected record that leaves before P END packets have been accepted since
        CONFIG start.
+   * - top, outside the draw
+     - the fault manager's pair advance taken while no read is needed (``scan_need == 2'b00`` in place of ``!=``)
+     - caught by the ``fault_counts`` run. The scanner then waits a cycle after each pair, and once past the fault
+       count its 12-bit pair count runs on until it comes round to pair 0 and reads the list again. The run's
+       ``single_walk`` campaign keeps six faults in their lanes for all 64 patterns (``status_done`` 5,145 cycles
+       after CONFIG start), so they are loaded a second time and ``status_done`` does not come within the run's
+       limit. The slower scan alone fails no run. With the change on a copy of the RTL, ``status_done`` came 1,327
+       and 2,052 cycles later in the ``count_4096`` and ``last_only`` campaigns, and the manual sets no bound on when
+       the top loads a fault.
 
 The reset tests leave these cases open.
 

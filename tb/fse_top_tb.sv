@@ -12,6 +12,9 @@ module fse_top_tb;
   localparam int TURNOVER_GAP = 600;
   localparam int REUSE_GAP = 200;
   localparam int END_MARK_GAP = 320;
+  localparam int WALK_GAP = 77;
+  localparam int WALK_PATTERNS = 64;
+  localparam int PAIR_COUNT_CYCLES = 4096;
   localparam int TURN_CYCLES = 16;
 
   logic clk = 0;
@@ -1128,6 +1131,33 @@ module fse_top_tb;
     play_campaign(campaign);
   endtask
 
+  // six faults past the last gate keep their lanes for all 64 patterns of 80 packets, more than 4,096 cycles after
+  // the scanner has passed the fault count. In that time a 12-bit pair count that ran on past the count would come
+  // round to pair 0, and the faults still in their lanes would be loaded and reported a second time.
+  task automatic single_walk();
+    fse_netlist netlist = new();
+    fse_campaign campaign = new("single_walk");
+    bit [10:0] spare = net(7, SPARE_ROW);
+    int busy;
+
+    void'(netlist.add_gate(make_slot(1, 1, 8'hFF, spare, spare, spare, net(0, 1)), empty_slot()));
+    repeat (WALK_GAP)
+      netlist.add_nop();
+    campaign.emit(netlist, rng, WALK_PATTERNS);
+    campaign.fault_count = 6;
+    for (int i = 0; i < campaign.fault_count; i++)
+      campaign.list[i] = make_entry(campaign.gates + rng.below(64), rng.below(4), rng.below(2),
+                                    rng.chance(30) ? STATUS_ACTIVE : STATUS_PENDING, 0);
+    campaign.make_expect();
+    campaign.make_setup();
+    check_stream(campaign);
+    run_campaign(campaign, campaign.setup, campaign.stream.size() + 600);
+    read_list(campaign);
+    busy = first_record_cycle - start_cycle;
+    if (busy < PAIR_COUNT_CYCLES + 2 * (WALK_GAP + 3))
+      fail($sformatf("single_walk: first record %0d cycles after CONFIG start, too soon to show a second walk", busy));
+  endtask
+
   // P = 1, where the faults on the two constants drop in the first GATE packet and their lanes are loaded again
   // in the gap. Such a lane holds a wrong 1 or 0 until the next BEGIN, so a fault on an unused operand of a buffer
   // would be detected if its lane went live before that BEGIN. The list alternates blocks of 252 of each kind,
@@ -1289,6 +1319,7 @@ module fse_top_tb;
         if (campaign_records != 1)
           fail($sformatf("last_only: %0d records", campaign_records));
         read_list(campaign);
+        single_walk();
         check_status_after_stream();
       end
       "stall": begin
